@@ -15,7 +15,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
-.PHONY: FORCE ci-flow help longlife views-slice
+.PHONY: FORCE ci-flow help longlife signoff views-slice
 
 help:
 	@echo "make synth-slice floorplan-slice global-place-slice place-slice views-slice check-slice"
@@ -78,23 +78,25 @@ $(BUILD)/%/3_1_global_place.inputs: $(BUILD)/%/2_floorplan.odb flow/stages/globa
 $(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/3_1_global_place.inputs
 	$(call openroad,3_1_global_place) flow/stages/global_place.tcl
 
-$(BUILD)/%/3_place.inputs: $(BUILD)/%/3_1_global_place.odb flow/stages/place.tcl flow/%/eco.tcl $(session_inputs) FORCE
+$(BUILD)/%/3_place.inputs: $(BUILD)/%/3_1_global_place.odb flow/stages/place.tcl flow/stages/scan.tcl flow/%/eco.tcl $(session_inputs) FORCE
 	$(call stamp)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
 	$(call openroad,3_place) flow/stages/place.tcl
 
-# Views of the placed slice for the top
-# Each Liberty corner is written in a session of its own, because with several corners loaded every view
-# gets the slow clock-to-output.
+# Views of the slice for the top
+# The top is built on the routed slice's views. CI writes them from the placed slice instead
+# (VIEW_SOURCE=3_place), which serves the top's early checks. Each Liberty corner is written in a session of
+# its own, because with several corners loaded every view gets the slow clock-to-output.
+VIEW_SOURCE ?= 6_final
 view_session = mkdir -p $(BUILD)/vfe_slice/logs $(BUILD)/vfe_slice/views && \
   env BLOCK=vfe_slice BUILD_DIR=$(BUILD)/vfe_slice FLOW_DIR=flow NUM_THREADS=$(NUM_THREADS) LONGLIFE_DIR=$(LONGLIFE) \
-  SDC_FILE=$(CONSTRAINTS)/vfe_slice/func.sdc VIEW=$(1) \
+  SDC_FILE=$(CONSTRAINTS)/vfe_slice/func.sdc VIEW=$(1) VIEW_SOURCE=$(VIEW_SOURCE) \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(BUILD)/vfe_slice/logs/view_$(1).log flow/stages/views.tcl
 
-$(BUILD)/vfe_slice/views/views.inputs: $(BUILD)/vfe_slice/3_place.odb flow/stages/views.tcl flow/stages/common.tcl \
+$(BUILD)/vfe_slice/views/views.inputs: $(BUILD)/vfe_slice/$(VIEW_SOURCE).odb flow/stages/views.tcl flow/stages/common.tcl \
     flow/vfe_slice/setup.tcl $(wildcard $(CONSTRAINTS)/vfe_slice/*.sdc) FORCE
-	$(call stamp)
+	$(call stamp,$(if $(filter 6_final,$(VIEW_SOURCE)),$(BUILD)/vfe_slice/6_final.spef),source=$(VIEW_SOURCE))
 
 $(BUILD)/vfe_slice/views/vfe_slice.lef: $(BUILD)/vfe_slice/views/views.inputs
 	$(call view_session,lef)
@@ -153,5 +155,11 @@ picture-%: doc/vfe_%_placed.png ;
 # Continuous integration: the slice through global placement, with its constraints checked in both modes
 ci-flow: global-place-slice constraints-slice
 
+# Release: both levels to GDS, sign-off and the project's checks, in hours
+signoff:
+	NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh
+
 FORCE:
 include flow/backend.mk
+-include flow/checks.mk
+-include flow/sim.mk

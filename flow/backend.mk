@@ -28,7 +28,7 @@ $(BUILD)/%/6_final.inputs: $(BUILD)/%/5_2_route.odb flow/stages/finish.tcl $(ses
     $$(if $$(filter vfe_top,$$*),$(BUILD)/vfe_slice/6_final.gds) FORCE
 	$(call stamp)
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.inputs
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.inputs
 	$(call openroad,6_final) flow/stages/finish.tcl
 
 # Clock trunk check on the routed block

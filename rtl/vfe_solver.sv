@@ -295,15 +295,15 @@ module vfe_solver
     end
   end
 
+  // The load flag is decoded a stage early, so that the accumulator's select comes straight from a register
   always_ff @(posedge gclk) begin
     mx_group[0] <= slot[4:2];
     mx_angle[0] <= slot[1:0];
     mx_group[1] <= mx_group[0];
     mx_angle[1] <= mx_angle[0];
+    mx_load     <= mx_angle[0] == 2'd0 || mx_group[0] == 3'd0 || mx_group[0] == 3'd1 || mx_group[0] == 3'd7;
   end
 
-  assign mx_load = mx_angle[1] == 2'd0 || mx_group[1] == 3'd0 || mx_group[1] == 3'd1
-                 || mx_group[1] == 3'd7;
   assign mx_base = mx_load ? '0 : mx_acc;
 
   // Low half first; its carry and the multiplier's own low carry both enter the high half
@@ -867,7 +867,17 @@ module vfe_solver
   logic [16:0] recip;
 
   assign div_active = window[1] && slot >= 5'd3 && slot <= 5'd20;
-  assign div_first  = at(35);
+
+  // First step flag, registered from t = 34 because at(35) decoded from the ring left the divider's
+  // select 1.8 ns late. Pixels start only at slot 31, so window[1] holds from t = 34 to 35.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_first <= 1'b0;
+    end else begin
+      div_first <= at(34);
+    end
+  end
+
   assign div_in     = div_first ? 18'd65536 : div_rem;
   assign div_diff   = {1'b0, div_in} - 19'(mant[M_DM]);
 

@@ -44,7 +44,7 @@ top_function=$!
 
 step slice_flow make ci-flow NUM_THREADS=$threads
 step slice_early signoff_step build/ci/slice_early.log signoff/vfe_slice.toml --early build/vfe_slice/3_1_global_place.odb
-step slice_place make place-slice views-slice NUM_THREADS=$threads
+step slice_place make place-slice views-slice VIEW_SOURCE=3_place NUM_THREADS=$threads
 step floorplan_targets make check-slice NUM_THREADS=$threads
 step floorplan_check_faults make check-fault-slice NUM_THREADS=$threads
 step top_synth make synth-top NUM_THREADS=$threads

@@ -1,6 +1,10 @@
 # Repair and detailed placement
 source $::env(FLOW_DIR)/stages/common.tcl
 load_stage 3_1_global_place.odb
+
+# Scan chains by location, before repair buffers the new scan nets
+source $::env(FLOW_DIR)/stages/scan.tcl
+stitch_scan_chains
 estimate_parasitics -placement
 
 # Electrical repair to the SDC's limits (1.2 ns data, 0.6 ns clock, fanout 8) and the libraries' own

@@ -211,3 +211,40 @@ foreach net {VDD VSS} {
   puts $handle "sources.$net = \[[join $points {, }]\]"
 }
 close $handle
+
+# The slices are fed where the TopMetal2 straps cross their TopMetal1 straps. Every slice sits at R0 in one
+# row, so one list in the slice's own coordinates serves all four, and the slice's sign-off takes it.
+set slice [lindex [instances_of vfe_slice] 0]
+set slice_box [$slice getBBox]
+set handle [open $::report_dir/slice_power_sources.txt w]
+foreach net {VDD VSS} {
+  set crossings {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+      set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      if {$y > [$slice_box yMin] && $y < [$slice_box yMax]} {
+        lappend crossings [expr {$y - [$slice_box yMin]}]
+      }
+    }
+  }
+  set straps {}
+  foreach mterm [[$slice getMaster] getMTerms] {
+    if {[$mterm getName] ne $net} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend straps [format %.2f [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+        }
+      }
+    }
+  }
+  set points {}
+  foreach x [lsort -real -unique $straps] {
+    foreach y $crossings {
+      lappend points "\[\"TopMetal1\", $x, [format %.2f [ord::dbu_to_microns $y]]\]"
+    }
+  }
+  puts $handle "sources.$net = \[[join $points {, }]\]"
+}
+close $handle
