@@ -3,8 +3,8 @@
 // Self-checking testbench of vfe_top
 module vfe_top_tb;
 
-  localparam int POOL_TILES = 20;
-  localparam int CONFIGS = 6;
+  localparam int POOL_TILES = 21;
+  localparam int CONFIGS = 7;
   localparam int BEATS = 512;
   localparam int PIXELS = 64;
   localparam int MAX_EPOCHS = 32;
@@ -141,6 +141,7 @@ module vfe_top_tb;
       3: return "D";
       4: return "E";
       5: return "F";
+      6: return "G";
       default: return "reset";
     endcase
   endfunction
@@ -1280,6 +1281,12 @@ module vfe_top_tb;
     // Threshold 0: the small right-hand sides of tile 19 reach the velocities
     load_config(5);
     send_tiles(19, 1);
+    wait_drain();
+
+    // Decoupled geometry: A01 and its mantissa are 0, and the faint lateral echoes of tile 20 keep the
+    // lateral system small, so the off-diagonal products reach vx
+    load_config(6);
+    send_tiles(20, 1);
     wait_drain();
     ahb_read(REG_ID, data);
   endtask

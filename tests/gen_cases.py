@@ -14,7 +14,8 @@ from model.vfe_model import (  # noqa: E402
     Config, angle_unit, lane_sums, normal_equations, normalize_geometry, pack_sample, solve_pixel,
 )
 
-POOL_TILES = 20
+POOL_TILES = 21
+RANDOM_TILES = 20
 PIXELS = 64
 ANGLES = 4
 FIRINGS = 16
@@ -44,8 +45,9 @@ def plane_wave_geometry(angles_deg):
 
 
 # Configurations A, B, the alias configuration C, D with the reset geometry (singular), E with
-# lateral coefficients below 2^-7, which keeps the solver's exponents small, and F with threshold 0,
-# so that the velocities of low-coherence pixels are compared too
+# lateral coefficients below 2^-7, which keeps the solver's exponents small, F with threshold 0,
+# so that the velocities of low-coherence pixels are compared too, and G with a decoupled geometry:
+# lateral coefficients on angles 0 and 1 only and axial ones on angles 2 and 3 only, so A01 is 0
 CONFIGS = [
     {"name": "A", "geom": plane_wave_geometry([-7.5, -2.5, 2.5, 7.5]), "coh_min": 200, "alias_en": False},
     {"name": "B", "geom": plane_wave_geometry([-10.0, -4.0, 4.0, 10.0]), "coh_min": 350, "alias_en": True},
@@ -53,6 +55,8 @@ CONFIGS = [
     {"name": "D", "geom": [(0, 0)] * ANGLES, "coh_min": 0, "alias_en": True},
     {"name": "E", "geom": [(lateral, q14(1.25)) for lateral in (-114, -37, 37, 114)], "coh_min": 150, "alias_en": True},
     {"name": "F", "geom": plane_wave_geometry([-6.0, -2.0, 3.0, 8.0]), "coh_min": 0, "alias_en": False},
+    {"name": "G", "geom": [(q14(0.5), 0), (q14(0.0625), 0), (0, q14(1.0)), (0, q14(1.5))], "coh_min": 100,
+     "alias_en": False},
 ]
 
 
@@ -151,7 +155,7 @@ def tile_plan(rng):
 
 def build_pool(rng):
     pool = []
-    for tile in range(POOL_TILES):
+    for tile in range(RANDOM_TILES):
         plan = tile_plan(rng)
         pixels = [pixel_ensemble(rng, kind) for kind in plan]
 
@@ -297,6 +301,20 @@ def small_sum_pixel(rng, cfg):
             return pixels
 
 
+def faint_lateral_pixel(rng):
+    # Angle 0 is silent and angle 1 carries a faint echo on the small lateral coefficient of G, so A00
+    # stays below 2^16 and the products of the zero off-diagonal reach vx. A faint echo with coherence
+    # 0 would leave the system singular, so we draw again.
+    silent = [(0, 0)] * FIRINGS
+    while True:
+        faint = flash(rng.uniform(-0.15, 0.15), rng.uniform(-math.pi, math.pi), rng.uniform(14.0, 30.0),
+                      rng.uniform(1500.0, 2047.0))
+        axial = ensemble(rng, [rng.uniform(-2.5, 2.5), rng.uniform(-2.5, 2.5)], rng.uniform(300.0, 1800.0),
+                         rng.uniform(0.0, 5.0))
+        if angle_unit(*lane_sums(faint))[1] != 0:
+            return [silent, faint] + axial
+
+
 def corner_pixels():
     """Exponent extremes of the angle unit, exact phases of 0 and pi, and angles without signal."""
     impulse = [[(1500, -700)] + [(0, 0)] * (FIRINGS - 1) for _ in range(ANGLES)]
@@ -337,6 +355,10 @@ def place_edges(pool, rng):
     cfg = model_config(config_named("F"))
     for index in SMALL_SUM_PIXELS:
         pool[SMALL_SUM_TILE][index] = small_sum_pixel(rng, cfg)
+
+
+def decoupled_tile(rng):
+    return [faint_lateral_pixel(rng) for _ in range(PIXELS)]
 
 
 # Beat order of the fill port
@@ -524,6 +546,7 @@ def main():
     rng = random.Random(SEED)
     pool = build_pool(rng)
     place_edges(pool, random.Random(SEED + 1))
+    pool.append(decoupled_tile(random.Random(SEED + 2)))
     self_test(pool)
 
     vectors = [expected_vectors(pool, config) for config in CONFIGS]
