@@ -1,9 +1,21 @@
-# Floorplan and scan targets on a placed block, run in openroad
+# Floorplan and scan targets on a placed or routed block, run in openroad
 set block_name $::env(BLOCK)
 set build_dir $::env(BUILD_DIR)
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/3_place.odb"}]
-set report_name [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "check_floorplan.txt"}]
+
+# Database and report
+# DATABASE is a path, or a bare file name in the block's build folder (3_place.odb unless set). The placed
+# block keeps the plain report name, and any other database gets its own (check_floorplan_6_final.txt).
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "3_place.odb"}]
+if {[file dirname $database] eq "."} {
+  set database $build_dir/$database
+}
+set stage [file rootname [file tail $database]]
+set report_name [expr {$stage eq "3_place" ? "check_floorplan.txt" : "check_floorplan_$stage.txt"}]
+if {[info exists ::env(REPORT)]} {
+  set report_name $::env(REPORT)
+}
 read_db $database
+file mkdir $build_dir/reports
 if {[info exists ::env(FAULTS)]} {
   source $::env(FAULTS)
 }
@@ -251,7 +263,7 @@ if {$block_name eq "vfe_top"} {
   }]]
   set gaps {}
   for {set index 1} {$index < [llength $slices]} {incr index} {
-    lappend gaps [format %.1f [expr {[lindex $slices $index 0] - [lindex $slices [expr {$index - 1}] 1]}]]
+    lappend gaps [format %.2f [expr {[lindex $slices $index 0] - [lindex $slices [expr {$index - 1}] 1]}]]
   }
   set levels [lsort -unique -real [lmap slice $slices {lindex $slice 2}]]
   set slice_height [um [[$db findMaster vfe_slice] getHeight]]
@@ -270,8 +282,10 @@ if {$block_name eq "vfe_top"} {
     }
   }
   judge slice_channels [expr {[llength $in_channels] == 0}] "[llength $in_channels] cells in the slice channels [lrange $in_channels 0 4]"
-  judge slice_row [expr {[llength $slices] == 4 && [llength $levels] == 1 && [tcl::mathfunc::max 0 {*}$gaps] <= 40.0
-    && [lindex $levels 0] < $previous}] "[llength $slices] slices, channels $gaps um (at most 40), below row 3"
+  judge slice_row [expr {[llength $slices] == 4 && [llength $levels] == 1 && [lindex $levels 0] < $previous}] \
+    "[llength $slices] slices on [llength $levels] level, below row 3"
+  judge channel_widths [expr {[llength $gaps] == 3 && [tcl::mathfunc::max 0 {*}$gaps] <= 40.0}] \
+    "channels of $gaps um between slices 0 to 3 (target at most 40 um)"
 }
 
 # Report

@@ -1,0 +1,76 @@
+# Targets on the routed blocks, both levels' IR drop together and flat timing, included at the end of the Makefile
+STA ?= sta
+SIGNOFF_DIR ?= $(BUILD)/signoff
+CHECKS_DIR := $(BUILD)/checks
+ir_reports := $(SIGNOFF_DIR)/vfe_slice/report.json $(SIGNOFF_DIR)/vfe_top/report.json
+flat_corners := slow_1p08V_125C_aged fast_1p32V_m40C
+.PHONY: ir-total ir-total-fault flat-timing flat-timing-fault
+
+# Floorplan targets on the routed block
+# The report stays on failure, and the .ok stamp marks a pass.
+$(BUILD)/%/reports/check_floorplan_6_final.ok: $(BUILD)/%/6_final.odb scripts/check_floorplan.tcl
+	$(call openroad,check_floorplan_6_final,DATABASE=6_final.odb) scripts/check_floorplan.tcl
+	touch $@
+
+# The planted faults of the placed block, and a widened slice channel at the top, must fail on the routed block too.
+check-final-fault-%: $(BUILD)/vfe_%/6_final.odb scripts/check_floorplan.tcl tests/fixtures/floorplan_faults.tcl \
+    tests/fixtures/final_faults.tcl
+	@mkdir -p $(BUILD)/vfe_$*/logs
+	@if env BLOCK=vfe_$* BUILD_DIR=$(BUILD)/vfe_$* DATABASE=6_final.odb FAULTS=tests/fixtures/final_faults.tcl \
+	    REPORT=check_floorplan_6_final_faults.txt $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	    -log $(BUILD)/vfe_$*/logs/check_final_fault.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check_floorplan passed a faulty routed vfe_$*"; exit 1; \
+	fi
+	@for target in pin_sides scan_flops signal_layers $(if $(filter top,$*),channel_widths); do \
+	  grep "^FAIL $$target " $(BUILD)/vfe_$*/reports/check_floorplan_6_final_faults.txt || \
+	    { echo "check_floorplan missed the $$target fault"; exit 1; }; \
+	done
+	@echo "check_floorplan caught every planted fault in the routed vfe_$*"
+
+# Static IR drop of both levels per rail
+# Each level's share is judged by sign-off, and their sum here, from the reports of whole runs at both levels.
+ir-total: scripts/ir_total.py
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/ir_total.py $(ir_reports) | tee $(CHECKS_DIR)/ir_total.txt
+
+# Doctored copies of both reports must each fail for their own fault: a drop over the sum's limit, a missing
+# figure, an ir check that did not run, and a missing report.
+ir-total-fault: scripts/ir_total.py tests/fixtures/ir_report_faults.py
+	@rm -rf $(CHECKS_DIR)/ir_faults
+	$(PYTHON) tests/fixtures/ir_report_faults.py $(ir_reports) $(CHECKS_DIR)/ir_faults
+	@for case in over_limit missing_figure not_run missing_report; do \
+	  folder=$(CHECKS_DIR)/ir_faults/$$case; \
+	  if $(PYTHON) scripts/ir_total.py $$folder/slice.json $$folder/top.json > $$folder/result.txt; then \
+	    echo "ir_total passed the $$case reports"; exit 1; \
+	  fi; \
+	  grep -E -f $$folder/expect.txt $$folder/result.txt || \
+	    { echo "ir_total failed the $$case reports for another reason"; cat $$folder/result.txt; exit 1; }; \
+	done
+	@echo "ir_total failed every doctored report"
+
+# Flat timing of the top with the four slices
+# Each corner runs in a session of its own: setup at the aged slow corner and hold at the fast one. The netlists
+# and parasitics come from whole sign-off runs of both levels, and the script fails on any that is missing.
+flat_session = env CORNER=$(1) SIGNOFF_DIR=$(SIGNOFF_DIR) LONGLIFE_DIR=$(LONGLIFE) $(2) \
+  $(STA) -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl
+
+flat-timing: $(addprefix flat-timing-,$(flat_corners))
+	@cat $(foreach corner,$(flat_corners),$(CHECKS_DIR)/flat_$(corner).txt)
+
+flat-timing-%: scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS_DIR)
+	$(call flat_session,$*,REPORT_DIR=$(CHECKS_DIR)) 2>&1 | tee $(CHECKS_DIR)/flat_$*.log
+
+# The slice's parasitics given as the top's must fail on names that are not found and on unannotated nets.
+flat-timing-fault: scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call flat_session,fast_1p32V_m40C,REPORT_DIR=$(CHECKS_DIR)/flat_fault \
+	    TOP_SPEF=$(SIGNOFF_DIR)/vfe_slice/parasitics/fast_1p32V_m40C.spef) > $(CHECKS_DIR)/flat_fault.log; then \
+	  echo "flat_timing passed the slice's parasitics as the top's"; exit 1; \
+	fi
+	@grep -E "^names not found +[1-9]" $(CHECKS_DIR)/flat_fault/flat_fast_1p32V_m40C.txt
+	@grep -E "^unannotated +[1-9]" $(CHECKS_DIR)/flat_fault/flat_fast_1p32V_m40C.txt
+	@echo "flat_timing failed the wrong parasitics"
+
+# Short names
+check-final-%: $(BUILD)/vfe_%/reports/check_floorplan_6_final.ok ;
