@@ -473,6 +473,11 @@ module vfe_top_tb;
     end
   endfunction
 
+  // Gate-level runs start every flop at a random value, and a flop whose reset net starts low and never
+  // falls is cleared only at its first clock edge. The outputs are therefore checked from the second edge
+  // of each core reset on.
+  int core_reset_edges = 0;
+
   always @(posedge clk_core) begin
     if (output_reset_seen || !rst_core_n) begin
       output_reset_seen = 1'b0;
@@ -482,7 +487,9 @@ module vfe_top_tb;
       held = 1'b0;
       tiles_since_reset = 0;
       parity_since_reset = 0;
-      if (!rst_core_n && (fill_ready || vec_valid)) fail("fill_ready or vec_valid during the core reset");
+      if (!rst_core_n && core_reset_edges > 0 && (fill_ready || vec_valid)) begin
+        fail("fill_ready or vec_valid during the core reset");
+      end
     end else begin
       if (fill_ready) core_awaiting_load = 1'b0;
       if (held && (!vec_valid || vec_data !== held_data || vec_last !== held_last)) begin
@@ -499,6 +506,7 @@ module vfe_top_tb;
       held_data = vec_data;
       held_last = vec_last;
     end
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
   end
 
   // AHB-Lite master
