@@ -64,7 +64,14 @@ module vfe_norm (
   logic signed [21:0] upper;
   logic signed [51:0] total;
 
-  assign upper    = held[37:16] + 22'(addend);
+  // A prefix adder, because the ripple sum left the mantissa registers 0.4 ns short at sign-off
+  vfe_adder #(.WIDTH(22)) u_add (
+    .a        (held[37:16]),
+    .b        (22'(addend)),
+    .carry_in (1'b0),
+    .sum      (upper)
+  );
+
   assign total    = add ? {{14{upper[21]}}, upper, held[15:0]} : held;
   assign mantissa = 18'(total >>> shift);
 

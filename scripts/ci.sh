@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench and mutants at both levels, the slice through global placement, early sign-off, floorplan targets
+# Landing checks: lock, design, bench, coverage and mutants at both levels, the slice through global placement, early sign-off, floorplan targets
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,10 +36,10 @@ mkdir -p build/ci
 step longlife make -s longlife NUM_THREADS=$threads
 step check_longlife python3 scripts/check_longlife.py
 
-# Both function runs take several minutes on many cores, so they run beside the flow and are judged at the end
-signoff_step build/ci/slice_function.log signoff/vfe_slice.toml --only lock,design,bench,mutants > /dev/null 2>&1 &
+# Both function runs (bench, coverage, mutants) take several minutes on many cores, so they run beside the flow and are judged at the end
+signoff_step build/ci/slice_function.log signoff/vfe_slice.toml --only lock,design,bench,coverage,mutants > /dev/null 2>&1 &
 slice_function=$!
-signoff_step build/ci/top_function.log signoff/vfe_top.toml --only lock,design,bench,mutants > /dev/null 2>&1 &
+signoff_step build/ci/top_function.log signoff/vfe_top.toml --only lock,design,bench,coverage,mutants > /dev/null 2>&1 &
 top_function=$!
 
 step slice_flow make ci-flow NUM_THREADS=$threads

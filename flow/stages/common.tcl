@@ -174,3 +174,23 @@ proc write_stage_report {stage} {
   close $handle
   puts [join $lines \n]
 }
+
+# Wire RC by corner
+# The kit's extraction rules are nominal, and sign-off takes their capacitance times 1.12 at the slow corner
+# and 0.88 at the fast one. The platform's estimates are scaled the same way, so that repair sees the
+# slack that sign-off will read.
+proc scale_wire_rc {rc_script} {
+  set scale [dict create slow_1p08V_125C_aged 1.12 fast_1p32V_m40C 0.88]
+  set handle [open $rc_script]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach corner [sta::scenes] {
+    if {![dict exists $scale $corner]} continue
+    set factor [dict get $scale $corner]
+    foreach line $lines {
+      if {[regexp {^(set_layer_rc|set_wire_rc)\s+(.*)-capacitance\s+(\S+)\s*$} $line -> command options capacitance]} {
+        eval $command $options -capacitance [expr {$capacitance * $factor}] -corner $corner
+      }
+    }
+  }
+}

@@ -28,6 +28,7 @@ if {![ord::db_has_tech]} {
 
 # Wire RC
 source $platform/setRC.tcl
+scale_wire_rc $platform/setRC.tcl
 
 # Dont-use cells
 # The clock gate cells stay out of repair, because the RTL instantiates its gates through vfe_clock_gate.

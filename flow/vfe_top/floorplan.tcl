@@ -28,7 +28,10 @@ lassign [size_of vfe_slice] slice_width slice_height
 # Strips and channels (um)
 # Heights are the clear space between macro edges. Every macro keeps a 10 um halo for pin access and straps.
 # Each band holds its halos and at least twice the cell area that placement puts in it. The south strip also
-# takes the collector, reorder control and vector output, which gather over the order RAMs' pins.
+# takes the collector, reorder control and vector output, which gather over the order RAMs' pins. Its height is
+# set by wires rather than cells: the configuration bus to all four slices and their result buses run east-west
+# in it, about 400 wires at its middle, and over the order RAMs only Metal5 is free. At 45.36 um the global
+# route overflowed by 39,960 there and spilled over the slices.
 # Column gaps leave at least 40 um of rows, so that each stretch meets a VDD and a VSS strap.
 # Rows 1 and 2 turn their backs to each other, so the space between them holds only their halos.
 set halo 10.0
@@ -38,7 +41,7 @@ set channel_1 52.92
 set rows_1_2 22.68
 set channel_2 52.92
 set crossbar_strip 34.02
-set south_strip 45.36
+set south_strip 120.96
 set slice_channel 39.84
 set column_gap 61.44
 
