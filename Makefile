@@ -161,5 +161,5 @@ signoff:
 
 FORCE:
 include flow/backend.mk
--include flow/checks.mk
--include flow/sim.mk
+include flow/checks.mk
+include flow/sim.mk

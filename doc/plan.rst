@@ -700,10 +700,40 @@ columns.
 Test
 ----
 
-Every flip-flop is a scan flip-flop. Each slice has two chains of about 1,000 flops. The top has
-three core chains and one AHB chain, and brings the eight slice chains to its own ports, twelve in
-all. No chain mixes clocks or ends on a synchronizer's first stage. The memory wrappers hold the
-SRAM enables low while ``scan_en`` is 1, and every clock gate is opened by ``scan_en``.
+Every flip-flop is a scan flip-flop. The slice has two chains and the top three core chains and one
+AHB chain, and the top brings the eight slice chains to its own ports, twelve in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chain
+     - Clock
+     - Flops
+   * - ``scan_in[2s]``, ``scan_in[2s+1]`` and the same ``scan_out``
+     - slice ``s``, chains 0 and 1
+     - ``clk_core``
+     - about 1,810 each
+   * - ``scan_in[8]`` to ``scan_in[10]``
+     - top core chains
+     - ``clk_core``
+     - about 770 each
+   * - ``scan_in[11]``
+     - top AHB chain
+     - ``clk_ahb``
+     - about 390
+
+No chain mixes clocks or ends on a synchronizer's first stage. The memory wrappers hold the SRAM
+enables low while ``scan_en`` is 1, and every clock gate is opened by ``scan_en``.
+
+The chains are stitched by location right after global placement (``flow/stages/scan.tcl``). The flops
+of one clock are cut into as many stripes of equal count as that clock has chains, from west to east.
+A chain climbs the west half of its stripe and comes down the east half in bands of 30.24 um, so both
+of its ends lie near the scan pins on the south edge. A synchronizer's first stage always travels with
+its second stage and never ends a chain. Each scan port gets a buffer of its own, and the chain
+report (``reports/scan_chains.txt``) gives each chain's length and ends. The scan shift simulation
+(``make scan-sim-slice``, ``make scan-sim-top``) shifts a random sequence through every chain of the
+routed netlist at once and measures each chain's delay against that report.
 
 Floorplan
 ---------
@@ -744,6 +774,12 @@ cells because they carry the clock branches and the supply joins. Every macro ke
 pin access and straps. Fill pins are on the north edge, vector, AHB and scan pins on the south edge,
 ``bmode_in`` on the west edge and ``bmode_out`` on the east edge. The core clock and reset enter on
 the west edge at the crossbar strip.
+
+The south strip is sized by its wires rather than its cells. The configuration bus to all four slices
+(139 wires) and the four result buses (73 wires each) run east-west in it to the collector, about 400
+wires at its middle, and over the order RAMs only Metal5 is free for them. At 45.36 um, the height
+its cells need, the global route overflowed there and spilled over the slices, so the strip is
+120.96 um tall.
 
 The floorplan script (``flow/vfe_top/floorplan.tcl``) finds the banks by their master and their
 ``gen_row[a].gen_col[g]`` names, the slices and order RAMs by master and index, and sizes every

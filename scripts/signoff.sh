@@ -51,6 +51,13 @@ done
 step flat_timing make flat-timing NUM_THREADS=$threads
 step ir_total make ir-total
 
+# Each own check must still fail on its planted fault
+step targets_faults make check-final-fault-slice check-final-fault-top NUM_THREADS=$threads
+step scan_shift_faults make scan-sim-fault-slice NUM_THREADS=$threads
+step four_state_faults make xsim-fault-slice NUM_THREADS=$threads
+step flat_timing_faults make flat-timing-fault NUM_THREADS=$threads
+step ir_total_faults make ir-total-fault
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
