@@ -30,8 +30,8 @@ lassign [size_of vfe_slice] slice_width slice_height
 # Each band holds its halos and at least twice the cell area that placement puts in it. The south strip also
 # takes the collector, reorder control and vector output, which gather over the order RAMs' pins. Its height is
 # set by wires rather than cells: the configuration bus to all four slices and their result buses run east-west
-# in it, about 400 wires at its middle, and over the order RAMs only Metal5 is free. At 45.36 um the global
-# route overflowed by 39,960 there and spilled over the slices.
+# in it, about 400 wires at its middle by their bounding boxes, and over the order RAMs only Metal5 is free.
+# At 45.36 um that left about 420 tracks.
 # Column gaps leave at least 40 um of rows, so that each stretch meets a VDD and a VSS strap.
 # Rows 1 and 2 turn their backs to each other, so the space between them holds only their halos.
 set halo 10.0
