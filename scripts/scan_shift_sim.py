@@ -206,12 +206,13 @@ def main():
                      f"{delay if delay else 'none':>8} {unknown:>7}  {'PASS' if good else 'FAIL'}")
         if chain["error"]:
             lines.append(f"      trace: {chain['error']}")
+
+    # A clock gate is shown to pass the clock in shift mode when a passing chain runs through a flop behind it
     gates_pass = len(all_gates) > 0 and gates_seen >= all_gates
-    lines.append(f"clock gates with flops on a passing chain: {len(gates_seen & all_gates)} of {len(all_gates)}")
     lines.append(f"time: structure {trace_seconds:.0f} s, build {build_seconds:.0f} s, two runs {run_seconds:.1f} s")
     verdict = "PASS" if passed == len(ports) and gates_pass else "FAIL"
     lines.append(f"SUMMARY {level} scan shift: {passed} of {len(ports)} chains pass, "
-                 f"{len(gates_seen & all_gates)} of {len(all_gates)} clock gates pass the clock, {verdict}")
+                 f"{len(gates_seen & all_gates)} of {len(all_gates)} clock gates shown to pass the clock, {verdict}")
     report = "\n".join(lines)
     print(report)
     (out / "scan_shift.txt").write_text(report + "\n")
