@@ -74,7 +74,15 @@ module vfe_vec_out
 
   always_ff @(posedge output_clk) begin
     vec_data <= entry_data[read_pointer];
-    vec_last <= entry_last[read_pointer];
+  end
+
+  // vec_last is reset, unlike the data, so that this control output is never unknown
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vec_last <= 1'b0;
+    end else begin
+      vec_last <= entry_last[read_pointer];
+    end
   end
 
   skid_room: assert property (@(posedge clk) disable iff (!rst_n)

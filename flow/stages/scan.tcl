@@ -38,6 +38,19 @@ proc scan_input_port {net} {
   return ""
 }
 
+# A flop has a reset unless its reset pin is tied off
+proc scan_has_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [scan_driver $net]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Clock source of a flop
 # The clock is traced back through buffers and clock gates to its port. An inverter on the way would call
 # for a lockup latch, which the chains do not have, so it stops the stage.
@@ -184,13 +197,19 @@ proc stitch_scan_chains {} {
       set order [concat [scan_serpentine [lrange $stripe 0 [expr {$half - 1}]] 1] \
         [scan_serpentine [lrange $stripe $half end] 0]]
 
-      # A synchronizer pair never ends a chain
-      set last [expr {[llength $order] - 1}]
-      if {[llength [lindex $order $last 0]] > 1} {
-        set swap [lindex $order $last]
-        lset order $last [lindex $order [expr {$last - 1}]]
-        lset order [expr {$last - 1}] $swap
+      # Chain end
+      # The last flop is the nearest one to the end that has a reset and is no synchronizer stage, so that
+      # scan_out is known after a reset in functional mode and no chain ends on a first stage.
+      set index [expr {[llength $order] - 1}]
+      while {$index >= 0} {
+        set members [lindex $order $index 0]
+        if {[llength $members] == 1 && [scan_has_reset [lindex $members 0]]} break
+        incr index -1
       }
+      if {$index < 0} {
+        utl::error FLW 410 "Chain $chain of $source has no flop with a reset to end on."
+      }
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
       set members [concat {*}[lmap item $order {lindex $item 0}]]
       if {[llength [lindex $order end 0]] > 1} {
         utl::error FLW 407 "Chain $chain of $source ends on a synchronizer."
