@@ -778,8 +778,9 @@ the west edge at the crossbar strip.
 The south strip is sized by its wires rather than its cells. The configuration bus to all four slices
 (139 wires) and the four result buses (73 wires each) run east-west in it to the collector. The nets'
 bounding boxes put about 400 wires across its middle, and over the order RAMs only Metal5 is free
-for them, which left about 420 tracks at 45.36 um, the height its cells need. The strip is therefore
-120.96 um tall, which gives it about 240 tracks more.
+for them, which left about 420 tracks at 45.36 um, the height its cells need. At 120.96 um the global
+route still overflowed below the slices' pins, and at 166.32 um with Metal3 derated to 0.35 the global
+placement routes with an overflow of 18 after 30 rounds, so the strip is 166.32 um tall.
 
 The floorplan script (``flow/vfe_top/floorplan.tcl``) finds the banks by their master and their
 ``gen_row[a].gen_col[g]`` names, the slices and order RAMs by master and index, and sizes every

@@ -26,7 +26,7 @@ if {[info exists slice_views]} {
 # fanout limit of 8. Dummy loads are left out, because the tree builder finds no layout for the inverter it
 # picks for them (CTS-0118) with several corners loaded.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -apply_ndr none -repair_clock_nets \
+clock_tree_synthesis -obstruction_aware -sink_clustering_enable -sink_clustering_size 8 -apply_ndr none -repair_clock_nets \
   -dont_use_dummy_load
 report_cts -out_file $report_dir/4_cts_tree.txt
 

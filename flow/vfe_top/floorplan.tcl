@@ -31,7 +31,8 @@ lassign [size_of vfe_slice] slice_width slice_height
 # takes the collector, reorder control and vector output, which gather over the order RAMs' pins. Its height is
 # set by wires rather than cells: the configuration bus to all four slices and their result buses run east-west
 # in it, about 400 wires at its middle by their bounding boxes, and over the order RAMs only Metal5 is free.
-# At 45.36 um that left about 420 tracks.
+# At 45.36 um that left about 420 tracks, and at 120.96 um the global route still overflowed below the
+# slices' pins.
 # Column gaps leave at least 40 um of rows, so that each stretch meets a VDD and a VSS strap.
 # Rows 1 and 2 turn their backs to each other, so the space between them holds only their halos.
 set halo 10.0
@@ -41,7 +42,7 @@ set channel_1 52.92
 set rows_1_2 22.68
 set channel_2 52.92
 set crossbar_strip 34.02
-set south_strip 120.96
+set south_strip 166.32
 set slice_channel 39.84
 set column_gap 61.44
 

@@ -52,9 +52,11 @@ scale_wire_rc $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # Global-route adjustments
-# Metal2 is kept light because crowding it slows detailed routing.
+# Metal2 is kept light because crowding it slows detailed routing. Metal3 carries the south strip's
+# east-west buses below the slices' result and configuration pins, so it keeps more of its tracks here
+# than in the slice.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
