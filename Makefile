@@ -15,7 +15,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
-.PHONY: FORCE ci-flow help longlife signoff views-slice
+.PHONY: FORCE ci-flow help longlife signoff views-slice views-top
 
 help:
 	@echo "make synth-slice floorplan-slice global-place-slice place-slice views-slice check-slice"
@@ -104,6 +104,24 @@ $(BUILD)/vfe_slice/views/vfe_slice.lef: $(BUILD)/vfe_slice/views/views.inputs
 $(BUILD)/vfe_slice/views/vfe_slice_%.lib: $(BUILD)/vfe_slice/views/views.inputs
 	$(call view_session,$*)
 
+# Hand-off views of the top for chip integration, written the same way from the routed top
+top_views := $(BUILD)/vfe_top/views/vfe_top.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/vfe_top/views/vfe_top_$(corner).lib)
+top_view_session = mkdir -p $(BUILD)/vfe_top/logs $(BUILD)/vfe_top/views && \
+  env BLOCK=vfe_top BUILD_DIR=$(BUILD)/vfe_top FLOW_DIR=flow NUM_THREADS=$(NUM_THREADS) LONGLIFE_DIR=$(LONGLIFE) \
+  SDC_FILE=$(CONSTRAINTS)/vfe_top/func.sdc VIEW=$(1) VIEW_SOURCE=6_final \
+  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(BUILD)/vfe_top/logs/view_$(1).log flow/stages/views.tcl
+
+$(BUILD)/vfe_top/views/views.inputs: $(BUILD)/vfe_top/6_final.odb flow/stages/views.tcl flow/stages/common.tcl \
+    flow/vfe_top/setup.tcl $(wildcard $(CONSTRAINTS)/vfe_top/*.sdc) $(slice_views) FORCE
+	$(call stamp,$(BUILD)/vfe_top/6_final.spef)
+
+$(BUILD)/vfe_top/views/vfe_top.lef: $(BUILD)/vfe_top/views/views.inputs
+	$(call top_view_session,lef)
+
+$(BUILD)/vfe_top/views/vfe_top_%.lib: $(BUILD)/vfe_top/views/views.inputs
+	$(call top_view_session,$*)
+
 # Floorplan and scan targets on the placed block
 # The report stays on failure, and the .ok stamp marks a pass.
 $(BUILD)/%/reports/check_floorplan.ok: $(BUILD)/%/3_place.odb scripts/check_floorplan.tcl
@@ -150,6 +168,7 @@ place-%: $(BUILD)/vfe_%/3_place.odb ;
 check-%: $(BUILD)/vfe_%/reports/check_floorplan.ok ;
 constraints-%: $(BUILD)/vfe_%/reports/constraints.ok ;
 views-slice: $(slice_views) ;
+views-top: $(top_views) ;
 picture-%: doc/vfe_%_placed.png ;
 
 # Continuous integration: the slice through global placement, with its constraints checked in both modes

@@ -37,7 +37,7 @@ step longlife make -s longlife NUM_THREADS=$threads
 # Slice first: the top takes in its GDS and the views written from its routed database
 step slice_layout make final-slice views-slice NUM_THREADS=$threads
 step slice_signoff signoff_step build/release/vfe_slice.log signoff/vfe_slice.toml
-step top_layout make final-top NUM_THREADS=$threads
+step top_layout make final-top views-top NUM_THREADS=$threads
 step top_signoff signoff_step build/release/vfe_top.log signoff/vfe_top.toml
 
 # Own checks on the routed layouts
