@@ -49,6 +49,24 @@ if {$protected > 0} {
   utl::info FLW 601 "$protected antenna diodes placed at hardened blocks' pins."
 }
 
+# Clock rule in the global route
+# Around macros the global router cannot take the trunks' rule: on the top it left them across the
+# slices and banks at a usage of 200 in every blocked cell and never converged, while the same nets
+# without the rule routed with an overflow of 69 in 30 rounds (run 19). In a block with macros the rule
+# is therefore lifted for the global route and put back before the database is written, so the detailed
+# router still draws every trunk at double width and spacing.
+set lifted_rules {}
+if {[llength [lsearch -all -inline -not [lmap inst [$block getInsts] {[[$inst getMaster] isBlock]}] 0]] > 0} {
+  foreach net [$block getNets] {
+    set net_rule [$net getNonDefaultRule]
+    if {$net_rule ne "NULL"} {
+      lappend lifted_rules $net $net_rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 603 "Clock rule lifted from [expr {[llength $lifted_rules] / 2}] trunk nets for the global route."
+}
+
 # Global route
 # Overflow stops the stage, since a congested route only gets worse in detailed routing.
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
@@ -82,6 +100,10 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_conges
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_grt_antennas.txt
+
+foreach {net net_rule} $lifted_rules {
+  $net setNonDefaultRule $net_rule
+}
 
 global_connect
 check_supplies
