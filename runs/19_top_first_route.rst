@@ -37,7 +37,7 @@ mapped from the congestion report, showed three causes:
   At 166.32 um, with Metal3 derated to 0.35 instead of 0.5, the global placement routes with 63,070
   before any reroute round and 18 after 30 rounds.
 
-The top at 6ee4125 placed and built its tree, but its global route did not converge. After 50 reroute
+The top at 6ee4125 placed and built its tree, but its first global route did not converge. After 50 reroute
 rounds some overflow was left, the router took the clock rule off one net (``GRT-0273 Disabled NDR
 (to reduce congestion) for net: net12327``) and started another 50 rounds, and the stage was stopped
 there, 60 minutes in. A route of the same database with no reroute round gives the picture:
@@ -60,6 +60,21 @@ and of the bank columns, and ``-obstruction_aware`` did not change that. The pla
 along the crossbar strip with branches only through the column gaps and the slice channels, has to be
 built by script with its buffers placed in those gaps.
 
+A global route of the same database without the clock rule on any net ended with an overflow of 69
+after 30 rounds. The global route stage now lifts the rule from the trunks of a block that holds
+macros and puts it back before the database is written, so that the detailed router still draws them
+at double width and spacing (1253221). With that, the top's global route at 6ee4125 and 1253221
+converged:
+
+.. code-block:: text
+
+   [INFO FLW-0601] 1160 antenna diodes placed at hardened blocks' pins.
+   [INFO FLW-0603] Clock rule lifted from 564 trunk nets for the global route.
+   [INFO GRT-0096] Final congestion report:
+   Total          3035840        520760           17.15%             0 /  0 /  0
+
+The 50 reroute rounds took 29 minutes. Detailed routing of the top was started after this record.
+
 Clock tree
 ----------
 
@@ -75,7 +90,7 @@ the top's registers through their view latency, and the rest as now.
 Not run
 -------
 
-Because the top was not routed, these were not run on it: detailed routing, the final database, GDS
+Because the top was not yet routed in detail, these were not run on it: the final database, GDS
 and hand-off views of the top, ``signoff run signoff/vfe_top.toml`` beyond its early checks, flat
 timing across the hierarchy, the sum of both levels' IR drop, and the top's clock trunk, scan shift,
 four-state and routed-target checks. The scan shift simulation did run on a trial top after its tree

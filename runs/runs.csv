@@ -21,4 +21,4 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 17_slice_backend_stages,2026-12-20,ecfcf90,vfe_slice,6_final,-0.627,-16.009,0.040,0,0,587857,chains of 1807 flops; 1198 clock buffers (all buf_16) on 105 clock nets; register clock spread 0.73 ns slow aged; 244 hold buffers; 24 diodes; routed wire 1.40 m; trunk check fails on 10 nets with Metal2 and Metal3 off the guides; 3 pins at 1.28 ns slew; placed database to GDS in 59 minutes on 8 threads
 18_slice_first_signoff,2026-12-21,d07969c,vfe_slice,signoff,-0.426,-39.710,0.062,0,0,586144,first whole sign-off; FAIL on setup (247 endpoints; normalizer sum rippled) electrical (fanout 16 on a gated root; 3 slew pins) gatesim (reset edge in the bench) and record; DRC 0; LVS and IR (0.81 mV) pass
 18_slice_first_signoff,2026-12-21,eedf615,vfe_slice,signoff,-0.504,-3.393,0.071,0,0,591886,second pass with prefix adder; RC x1.12 in repair; clock fanout clone; FAIL on setup only (9 endpoints in the exponent sum); IR 0.80 mV; 34.9 mW; trunk check 11 faults
-19_top_first_route,2026-12-21,6ee4125,vfe_top,4_cts,-1.413,-183.669,,8998,,443242,slice pins under the abstract's blockage and a south strip of 45.36 um fixed; global route stopped after 50 rounds with overflow left (8998 with no round) from clock trunks with the clock rule across slices and banks; 2607 hold buffers; banks clocked up to 6.93 ns and slice pins at 2.44 ns
+19_top_first_route,2026-12-21,6ee4125,vfe_top,5_1_grt,-1.413,-183.669,,0,,443242,global route converges (0 overflow) with the clock rule lifted for it at 1253221; before that: slice pins under the abstract's blockage and a south strip of 45.36 um fixed; global route stopped after 50 rounds with overflow left (8998 with no round) from clock trunks with the clock rule across slices and banks; 2607 hold buffers; banks clocked up to 6.93 ns and slice pins at 2.44 ns

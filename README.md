@@ -15,7 +15,8 @@ B-mode pass-through.
 ## Status
 
 The design is **not signed off**. The slice has been taken to GDS and has had a whole `signoff run`,
-which fails on setup slack only. The top is placed with its clock tree but not routed. The RTL is frozen at
+which fails on setup slack only. The top is placed with its clock tree and globally routed without
+overflow; its detailed routing had not finished when these figures were taken. The RTL is frozen at
 commit a381f80: later RTL changes need a reason from a report, a review or a failing test.
 
 Slice figures come from the slice built at eedf615 (views at 94e461e) with
@@ -41,13 +42,12 @@ Slice figures come from the slice built at eedf615 (views at 94e461e) with
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off |
 
 Top figures come from the top built at 6ee4125 with `make final-top NUM_THREADS=8` on those slice
-views (run 19). It was placed and given its clock tree, and its global route did not converge, so the
-top has no GDS and no whole sign-off run yet.
+views (run 19), and its global route with 1253221. It has no GDS and no whole sign-off run yet.
 
 | top target | specification | measured | source |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | not run past the early checks (CI runs those on the synthesized netlist) | run 19 |
-| routing | no overflow | 8,998 with no reroute round; not converged after 50 rounds | run 19 |
+| global route | no overflow | 0 after 50 rounds with the clock rule lifted for the global route (1253221); 8,998 before that with no reroute round | run 19 |
 | own cells at synthesis | about 10,000 | 7,653 logic cells, 2,697 flops | 6ee4125 |
 | outline | about 3:2 | 4110.24 x 2366.28 um, 1.74:1 | `make check-top`, run 19 |
 | own-logic utilization | 50% | 13.4% of the rows | `make check-top`, run 19 |
@@ -80,11 +80,11 @@ Open, each with its figure above and a row in `signoff/pending`:
   Three different attempts are recorded in run 18; routing the trunks first is the one to finish.
 * The slice is about twice its planned size, so the slice row sets the top's width, and the top
   misses its aspect ratio and its own-logic utilization (see the outlines below).
-* The top is not routed. Its clock tree puts trunks across the slices and banks, and both its balance
-  (banks late, 2,607 hold buffers) and its global route fail on that. The plan's tree, a spine along
-  the crossbar strip with branches through the column gaps and slice channels, is to be built by
-  script. Until the top is routed, its GDS, hand-off views, sign-off, flat timing and the two levels'
-  IR drop together are not run.
+* The top is not routed in detail yet. Its clock tree puts trunks across the slices and banks and is
+  badly balanced (banks late, 2,607 hold buffers). The plan's tree, a spine along the crossbar strip
+  with branches through the column gaps and slice channels, is to be built by script. Until the top
+  is routed, its GDS, hand-off views, sign-off, flat timing and the two levels' IR drop together are
+  not run.
 * Eight surviving mutants change no port value in any cycle; they and their reasons are in run 20.
 
 ## Outlines at the specified utilization
