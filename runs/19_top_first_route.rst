@@ -73,7 +73,9 @@ converged:
    [INFO GRT-0096] Final congestion report:
    Total          3035840        520760           17.15%             0 /  0 /  0
 
-The 50 reroute rounds took 29 minutes. Detailed routing of the top was started after this record.
+The 50 reroute rounds took 29 minutes. The stage's repair and incremental reroute after that route
+were still running 35 minutes later, when this record was written, so the top's detailed route has not
+started and the stage's slack figures are not known.
 
 Clock tree
 ----------

@@ -16,7 +16,7 @@ B-mode pass-through.
 
 The design is **not signed off**. The slice has been taken to GDS and has had a whole `signoff run`,
 which fails on setup slack only. The top is placed with its clock tree and globally routed without
-overflow; its detailed routing had not finished when these figures were taken. The RTL is frozen at
+overflow; the repair after that route was still running, and its detailed route has not started. The RTL is frozen at
 commit a381f80: later RTL changes need a reason from a report, a review or a failing test.
 
 Slice figures come from the slice built at eedf615 (views at 94e461e) with
