@@ -38,3 +38,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+# The outline at 58% utilization: 356,277 um2 of placed cells of the frozen RTL give a core of
+# 614,271 um2 and a die of 804.00 x 805.14 um (647,333 um2) with its ring
+[[goal]]
+figure = "die_area_um2"
+max = 648000

@@ -84,3 +84,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 16.0
+
+# The outline at 50% own logic: the 3:2 outline of the frozen RTL has 5,844,624 um2 outside its rows
+# (macros, slices, halos, channels), and its 325,971 um2 of placed own cells need 651,942 um2 of rows
+[[goal]]
+figure = "die_area_um2"
+max = 6500000
