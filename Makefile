@@ -95,6 +95,7 @@ view_session = mkdir -p $(BUILD)/vfe_slice/logs $(BUILD)/vfe_slice/views && \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(BUILD)/vfe_slice/logs/view_$(1).log flow/stages/views.tcl
 
 $(BUILD)/vfe_slice/views/views.inputs: $(BUILD)/vfe_slice/$(VIEW_SOURCE).odb flow/stages/views.tcl flow/stages/common.tcl \
+    flow/stages/parasitics.tcl \
     flow/vfe_slice/setup.tcl $(wildcard $(CONSTRAINTS)/vfe_slice/*.sdc) FORCE
 	$(call stamp,$(if $(filter 6_final,$(VIEW_SOURCE)),$(BUILD)/vfe_slice/6_final.spef),source=$(VIEW_SOURCE))
 

@@ -22,9 +22,17 @@ $(BUILD)/%/5_2_route.inputs: $(BUILD)/%/5_1_grt.odb flow/stages/detail_route.tcl
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
 	$(call openroad,5_2_route) flow/stages/detail_route.tcl
 
+# Timing ECO on the routed database
+$(BUILD)/%/5_3_eco.inputs: $(BUILD)/%/5_2_route.odb flow/stages/route_eco.tcl flow/stages/parasitics.tcl \
+    $(session_inputs) FORCE
+	$(call stamp,$(BUILD)/$*/5_2_route.spef)
+
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.inputs
+	$(call openroad,5_3_eco) flow/stages/route_eco.tcl
+
 # Final database, DEF, netlist and GDS
 # The top's GDS takes in the slice's, so the slice goes first.
-$(BUILD)/%/6_final.inputs: $(BUILD)/%/5_2_route.odb flow/stages/finish.tcl $(session_inputs) \
+$(BUILD)/%/6_final.inputs: $(BUILD)/%/5_3_eco.odb flow/stages/finish.tcl flow/stages/parasitics.tcl $(session_inputs) \
     $$(if $$(filter vfe_top,$$*),$(BUILD)/vfe_slice/6_final.gds) FORCE
 	$(call stamp)
 
@@ -78,6 +86,7 @@ check-trunks-grt-fault-%: $(BUILD)/vfe_%/5_1_grt.odb scripts/check_clock_trunks.
 cts-%: $(BUILD)/vfe_%/4_cts.odb ;
 global-route-%: $(BUILD)/vfe_%/5_1_grt.odb ;
 route-%: $(BUILD)/vfe_%/5_2_route.odb ;
+eco-%: $(BUILD)/vfe_%/5_3_eco.odb ;
 final-%: $(BUILD)/vfe_%/6_final.gds ;
 check-trunks-%: $(BUILD)/vfe_%/reports/check_clock_trunks.ok ;
 check-trunks-grt-%: $(BUILD)/vfe_%/reports/check_clock_trunks_5_1_grt.ok ;

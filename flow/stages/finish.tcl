@@ -1,7 +1,8 @@
 # Final database, DEF, netlist and GDS
 source $::env(FLOW_DIR)/stages/common.tcl
+source $::env(FLOW_DIR)/stages/parasitics.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route.odb
+load_stage 5_3_eco.odb
 set_propagated_clock [all_clocks]
 global_connect
 check_supplies
@@ -12,10 +13,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 
 # Timing on extracted parasitics
 # Extraction drops the router's patches, so it follows the writes.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+extract_corner_parasitics $build_dir/6_final.spef
 write_stage_report 6_final
 report_clock_skew -setup -digits 3 > $report_dir/6_final_skew.txt
 report_clock_skew -hold -digits 3 >> $report_dir/6_final_skew.txt

@@ -1,5 +1,6 @@
 # Abstract and timing views of the slice for the top
 source $::env(FLOW_DIR)/stages/common.tcl
+source $::env(FLOW_DIR)/stages/parasitics.tcl
 set view $::env(VIEW)
 set source $::env(VIEW_SOURCE)
 set view_dir $build_dir/views
@@ -104,7 +105,7 @@ if {$source eq "6_final"} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  read_spef $build_dir/6_final.spef
+  read_corner_parasitics $build_dir/6_final.spef
 } elseif {$source in {4_cts 5_1_grt}} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FILE)

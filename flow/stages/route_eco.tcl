@@ -1,0 +1,144 @@
+# Timing ECO on the routed database
+source $::env(FLOW_DIR)/stages/common.tcl
+source $::env(FLOW_DIR)/stages/parasitics.tcl
+set ::clock_tree_built 1
+load_stage 5_2_route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fast_corner fast_1p32V_m40C
+
+# Violations on extracted parasitics
+# The parasitics are scaled as sign-off scales them, so a round starts only on a real setup, hold, slew,
+# capacitance or fanout violation. It then repairs with some margin, because every detailed route of a
+# routed database also moves wires that the repair did not touch.
+set setup_margin 0.05
+set hold_margin 0.03
+proc eco_violations {} {
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene $::slow_corner] max] * 1e9}]
+  set hold [expr {[sta::worst_slack_scene [sta::find_scene $::fast_corner] min] * 1e9}]
+  set hold_slow [expr {[sta::worst_slack_scene [sta::find_scene $::slow_corner] min] * 1e9}]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set listing [sta::redirect_string_end]
+  set electrical [regexp -all -line {\(VIOLATED\)$} $listing]
+  utl::info FLW 801 [format "Setup %.3f ns, hold %.3f ns (fast) and %.3f ns (slow), %d electrical violations." \
+    $setup $hold $hold_slow $electrical]
+  return [list $setup [expr {min($hold, $hold_slow)}] $electrical]
+}
+
+# Connections of every signal net, with the place and master of each cell on it
+proc net_footprints {} {
+  set footprints [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set footprints [$net getName] [lsort $pins]
+  }
+  return $footprints
+}
+
+# One round a session
+# Extraction drops the router's patches from the database in memory, so the round starts from the SPEF that
+# the routing stage wrote and the database is written before the new extraction.
+read_corner_parasitics $build_dir/5_2_route.spef
+lassign [eco_violations] setup hold electrical
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  utl::info FLW 805 "The routed database needs no ECO."
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file copy -force $build_dir/5_2_route.spef $build_dir/5_3_eco.spef
+  write_stage_report 5_3_eco
+  exit
+}
+
+set before [net_footprints]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# Fill comes out so that new and resized cells find room, and the cells that repair leaves alone stay where
+# they are.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone,split" -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again
+# A net is routed again when its pins changed, or when a cell on it moved or took another master. The clock
+# trunks are routed again whole as well: the router reads their double-width wires back at single width,
+# and on the slice of run 25 it left 38 of them open and short of minimum area on Metal4 and Metal5.
+set after [net_footprints]
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {[$net getNonDefaultRule] eq "NULL" && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 802 "$touched nets to route again."
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+
+# Routing of the changed nets
+filler_placement $fill_cells
+global_connect
+set route_args [list -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas -report_file $report_dir/5_3_eco_antennas.txt] > 0 && $antenna_rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+  utl::error FLW 803 "The router left $markers violations after the ECO, see $report_dir/5_3_eco_drc.rpt."
+}
+if {![design_is_routed]} {
+  utl::error FLW 804 "Some nets are not routed after the ECO."
+}
+global_connect
+check_supplies
+write_db $build_dir/5_3_eco.odb
+
+# Timing after the ECO
+extract_corner_parasitics $build_dir/5_3_eco.spef
+lassign [eco_violations] setup hold electrical
+write_stage_report 5_3_eco
+report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -sort_by_slack -format end \
+  > $report_dir/5_3_eco_endpoints.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 10 -sort_by_slack -format end \
+  > $report_dir/5_3_eco_hold_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_drv.txt
