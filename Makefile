@@ -183,3 +183,4 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/sim.mk
 include flow/tests.mk
+include flow/handoff.mk
