@@ -10,6 +10,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import longlife_setup as setup  # noqa: E402
 
+# The specification's ageing, held here apart from the writer's, so that a change of the writer's factor fails
+AGING = 1.08
+
 CELL_LINE = re.compile(r"^\s*cell\s*\(\s*\"?([^\")\s]+)\"?\s*\)")
 
 
@@ -63,10 +66,10 @@ def compare(kit_file, aged_file, errors):
             errors.append("%s: table row has another layout than the kit's" % where)
             continue
         for kit_value, aged_value in zip(kit_values, aged_values):
-            expected = kit_value * setup.AGING
+            expected = kit_value * AGING
             if abs(aged_value - expected) > tolerance(expected):
                 errors.append("%s: %g is not %g times the kit's %g (expected %.6g)"
-                              % (where, aged_value, setup.AGING, kit_value, expected))
+                              % (where, aged_value, AGING, kit_value, expected))
         scaled += len(kit_values)
 
     if not library_seen:

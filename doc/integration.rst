@@ -1,0 +1,426 @@
+Ortler-VFE integration notes
+============================
+
+``vfe_top`` is a hard block of 3429.60 x 2196.18 um (run 24) that the chip places as one macro. It
+contains 16 bank SRAMs, 2 order RAMs, four hardened ``vfe_slice`` blocks and its own logic, all on
+the core supply, and it uses Metal1 to TopMetal1 for its own wiring and TopMetal2 for its supply
+straps. This document gives what the chip needs to place, route, time and test it. Behaviour at the
+ports and the register map are in the document Ortler-VFE interface, and the reasons behind the
+timing budgets in the document Timing constraints.
+
+Figures that only the routed release build can give are marked "from the release build" and are
+left empty here. Every other figure names the run that made it. The views and checks described
+below were developed on an older routed two-lane top, and none of its figures is quoted.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed databases of both levels
+and runs their checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written from
+   * - abstract
+     - ``vfe_top.lef``
+     - the routed top's database, by ``write_abstract_lef`` with its blockages rewritten
+   * - timing models
+     - ``vfe_top_<corner>.lib``
+     - the routed top with its extracted parasitics, one corner a session
+   * - netlists
+     - ``vfe_top.v``, ``vfe_slice.v``
+     - the routed netlists of both levels, scan chains stitched, fill cells removed
+   * - parasitics
+     - ``vfe_top.spef``, ``vfe_slice.spef``
+     - one extraction of each routed level
+   * - constraints
+     - ``vfe_top_func.sdc``, ``vfe_top_shift.sdc``
+     - the block's constraints with the mean clock arrivals written out
+   * - slice views
+     - ``vfe_slice.lef``, ``vfe_slice_<corner>.lib``
+     - the routed slice, for timing the top's netlist
+
+The corners are ``slow_1p08V_125C_aged`` (setup, the kit's slow library with delays and transitions
+scaled by 1.08 for 15 years of operation), ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (hold). The
+aged libraries are not part of the kit. ``make longlife`` writes them from the kit's slow libraries
+of the cells and both SRAMs, and the chip must time the block's netlist with the same files.
+
+The platform's extraction rules hold one nominal corner, so one extraction of each level serves all
+three corners, and the header of each SPEF says so. Note that sign-off reads wire capacitance 12%
+above these rules at the slow corner and 12% below at the fast one. The timing models are written
+from the nominal SPEF, so at the slow corner their wire delays are somewhat optimistic against
+sign-off, and at the fast corner somewhat pessimistic.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and 0.8 um deep, on the die edge, on Metal4 along the north and south
+edges and on Metal3 along the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - pins
+     - edge
+     - clock
+   * - fill port
+     - ``fill_data[191:0]``, ``fill_valid``, ``fill_last`` in, ``fill_ready`` out
+     - 195
+     - north, over the four bank columns
+     - ``clk_core``
+   * - vector port
+     - ``vec_data[63:0]``, ``vec_valid``, ``vec_last`` out, ``vec_ready`` in
+     - 67
+     - south
+     - ``clk_core``
+   * - AHB-Lite slave
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready`` in, ``ahb_hrdata[31:0]``, ``ahb_hreadyout``,
+       ``ahb_hresp`` out
+     - 86
+     - south
+     - ``clk_ahb``
+   * - AHB clock and reset
+     - ``clk_ahb``, ``rst_ahb_n`` in
+     - 2
+     - south
+     -
+   * - B-mode in
+     - ``bmode_in[127:0]``
+     - 128
+     - west
+     - ``clk_core``
+   * - B-mode out
+     - ``bmode_out[127:0]``
+     - 128
+     - east
+     - ``clk_core``
+   * - core clock and reset
+     - ``clk_core``, ``rst_core_n`` in
+     - 2
+     - west, at the crossbar strip
+     -
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[11:0]`` in, ``scan_out[11:0]`` out
+     - 26
+     - south, west of the order RAMs
+     - ``clk_core``, chain 11 on ``clk_ahb``
+
+``ahb_htrans[0]`` has a pin but drives nothing, since the slave decodes only ``ahb_htrans[1]``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk_core``
+     - ``clk_ahb``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 8.68 ns (115.2 MHz)
+     - 10 ns, asynchronous to ``clk_core``
+     - 0
+     - 0
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - 1
+     - 1
+
+Both resets are active low. ``rst_core_n`` is asynchronous and is synchronized inside the block.
+``rst_ahb_n`` must be released synchronously to ``clk_ahb``, as the bus's HRESETn is, because the
+block uses it directly and times it as an AHB input.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The core clock enters on the west edge and is spread by an H-tree over the top's registers and a
+second tree over the four slices' clock pins. The register tree is delayed so that the slices' flops,
+2.53 ns behind their clock pin by the slice's aged view, meet the top's registers. The SRAM clock pins
+are tapped from the ungated tree 0.8 ns ahead of the median register within 400 um, and each clock
+gate is tapped where its subtree ends at the median of the registers around it. The chip only has to
+deliver each clock to its pin, and the insertion delays below are what its own tree must balance
+against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - corner
+     - mean arrival at the top's registers
+     - model's insertion, min and max
+   * - ``clk_core``
+     - ``slow_1p08V_125C_aged``
+     - from the release build
+     - from the release build
+   * - ``clk_core``
+     - ``typ_1p20V_25C``
+     - from the release build
+     - from the release build
+   * - ``clk_core``
+     - ``fast_1p32V_m40C``
+     - from the release build
+     - from the release build
+   * - ``clk_ahb``
+     - ``slow_1p08V_125C_aged``
+     - from the release build
+     - from the release build
+   * - ``clk_ahb``
+     - ``typ_1p20V_25C``
+     - from the release build
+     - from the release build
+   * - ``clk_ahb``
+     - ``fast_1p32V_m40C``
+     - from the release build
+     - from the release build
+
+The means are written into the header of each hand-off SDC, and the model's figures are its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which ``make handoff`` prints in its model
+check. For orientation, the clock tree of run 24, timed on estimated parasitics after the tree,
+reached the clock pins of ``clk_core`` between 2.31 and 5.02 ns at the slow corner and between 1.03
+and 2.38 ns at the fast one, and those of ``clk_ahb`` between 1.39 and 2.20 ns and between 0.55 and
+0.89 ns. The earliest ``clk_core`` pins are the bank SRAMs' clocks.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of its clock at the top's own registers. In the hand-off
+SDC each budget refers to the register clock pin nearest that mean at every corner
+(``-reference_pin``), so a timer reads the right arrival at any corner. The chip must deliver an
+input no later than the budget after that arrival, and may use an output from the budget after it.
+Minimum delays are 0 on every port, so the chip owns its own hold margin at the block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - fill port
+     - ``clk_core``
+     - 3.5 ns
+     - 3.5 ns
+   * - vector port
+     - ``clk_core``
+     - 3.9 ns
+     - 3.9 ns
+   * - ``bmode_in``, ``bmode_out``
+     - ``clk_core``
+     - 4.3 ns
+     - 4.3 ns
+   * - AHB-Lite, ``rst_ahb_n``
+     - ``clk_ahb``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``clk_core``
+     - 3.9 ns, 20 ns in shift
+     - 3.9 ns, 20 ns in shift
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``clk_ahb``
+     - 4.5 ns, 20 ns in shift
+     - 4.5 ns, 20 ns in shift
+
+``rst_core_n`` is bounded to 8.68 ns from the port by ``set_max_delay`` and has no hold check. The
+block is timed with a ``sg13g2_buf_2`` driving every input and 20 fF on every output, 0.26 ns of
+setup and 0.05 ns of hold uncertainty, and derates of 0.95 and 1.05 on cells and nets.
+
+The hand-off SDC stands alone. It needs a timer, the kit's Liberty, the aged Liberty, the slice's
+Liberty and the block's netlist, and ``make handoff`` reads each mode in a fresh session with only
+these and fails on any name that matches nothing and on any unconstrained endpoint. Its first lines
+name the files and the run that wrote it.
+
+Timing model
+~~~~~~~~~~~~
+
+The models are written by ``write_timing_model`` from the routed top with its parasitics, without the
+input drivers, so that the clock port's driver is not counted into every arc. Each has setup and hold
+arcs at every timed input, one clock-to-output arc at every output, and the two clocks' insertion.
+The B-mode pass-through shows as setup and hold at ``bmode_in`` and clock-to-output at
+``bmode_out`` on ``clk_core``, and the AHB ports have their arcs on ``clk_ahb`` only.
+
+The model check times every data port twice at each corner, once through the model and once through
+the routed netlist with its parasitics, with 0 ns port delays, and compares the worst slack port by
+port within 10 ps. Three properties of the models matter for the chip:
+
+* The arcs carry no derate. The chip's derates apply to them as they would to the block's cells.
+* Each output has only its latest arc, so the model cannot show how early an output changes, and
+  hold at the chip's side of an output read from the model is optimistic. On the development data
+  the earliest change came up to 3 ns before the model's arc at the slow corner, on ``ahb_hrdata``.
+  Hold of paths from the block's outputs must therefore be judged on the block's netlist and SPEF.
+  The model check prints this difference and does not judge it.
+* ``scan_en`` and ``test_mode`` have no arcs in the models, which are written in ``func`` mode.
+
+Supplies
+--------
+
+The supply pins are the TopMetal2 straps, ``VDD`` and ``VSS`` in turn, running east-west over the
+whole die. Each strap is 12 um wide and the pitch of one net's straps is 45.36 um. The block's own
+grid continues down from them on TopMetal1, Metal5 and Metal1, and the slices' TopMetal1 grids are
+joined from TopMetal2.
+
+The drop figures assume that every strap is fed at both ends, at x = 2.50 um and x = 3427.10 um on
+its centre line. ``VDD`` straps lie at y = 44.02 + 45.36 k um and ``VSS`` straps at
+y = 21.34 + 45.36 k um, for k = 0 to 47, and sign-off uses exactly these points as the power sources.
+The chip must join every strap at both ends, or strap over the block's TopMetal2 to the same effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop
+     - budget
+     - figure
+     - source
+   * - top, ``VDD``
+     - 2.5%
+     - 1.83%, estimate after the tree
+     - run 24
+   * - top, ``VSS``
+     - 2.5%
+     - 2.10%, estimate after the tree
+     - run 24
+   * - top and slice together
+     - 3%
+     - from the release build
+     -
+
+The estimate reads high. On the routed two-lane top it gave 5.53% where sign-off gave 3.80%.
+
+Routing over the block
+----------------------
+
+Metal1 to TopMetal1 are blocked over the whole die except the signal pins themselves, so the chip's
+router reaches each pin from outside the die and from nowhere else. On TopMetal2 the chip may route
+in the space beside the straps, which the abstract leaves open. Nothing may touch the straps except
+the chip's own supply connection.
+
+B-mode pass-through
+-------------------
+
+``bmode_in`` is registered beside the west pins and again beside the east pins, and ``bmode_out``
+comes from the second register, so ``bmode_out`` in cycle ``n`` is ``bmode_in`` of cycle ``n - 2``.
+The wires between the two stages cross the bank field on Metal5 with repeaters only in the gaps
+between bank columns. Neither stage has a reset, so the stream runs through a reset of the block.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of twelve chains. Shift runs with ``scan_en`` and
+``test_mode`` at 1 and both clocks at 50 ns (20 MHz). No chain mixes clocks, the SRAMs are disabled
+and every clock gate is open while ``scan_en`` is 1, and ``rst_core_n`` reaches every core flop
+directly while ``test_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops (run 24)
+   * - slice ``s`` chain 0, for ``s`` = 0 to 3
+     - ``scan_in[2s]``, ``scan_out[2s]``
+     - ``clk_core``
+     - 1,386
+   * - slice ``s`` chain 1
+     - ``scan_in[2s+1]``, ``scan_out[2s+1]``
+     - ``clk_core``
+     - 1,387
+   * - top core chain 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_core``
+     - 751
+   * - top core chain 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_core``
+     - 750
+   * - top core chain 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - ``clk_core``
+     - 754
+   * - AHB chain 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``clk_ahb``
+     - 392
+
+The chains are stitched after placement, so their lengths in the routed netlist come from the
+release build's chain reports, and the lengths above are those of run 24's placed levels.
+
+Registers
+---------
+
+The AHB-Lite slave decodes a 4 KB window. Its registers, their reset values and the configuration
+update handshake are given in the document Ortler-VFE interface, sections AHB-Lite slave and
+Configuration update. The chip's address map must give the block a 4 KB aligned window, because
+``ahb_haddr[11:0]`` is decoded in full.
+
+Known misses
+------------
+
+The design is not signed off, and the following were open at the last build (run 24, global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - source
+   * - top setup at the slow corner
+     - -0.384 ns on 3 endpoints at ``u_cfg.tiles_count``
+     - run 24, before detailed routing
+   * - top hold at the fast corner
+     - -0.03 ns at order RAM 0 and two banks' inputs
+     - run 24, before detailed routing
+   * - data slew
+     - 7 pins over, worst a bank's ``A_DIN`` at 1.17 ns against 0.595 ns
+     - run 24, estimate
+   * - clock slew
+     - order RAM 0's ``A_CLK`` at 1.09 ns against 0.6 ns
+     - run 24, estimate
+   * - clock trunks
+     - 16 of 236 partly off Metal4 and Metal5 in the guides
+     - run 24
+   * - sign-off, drop of both levels, flat timing
+     - not run on the one-lane layout
+     -
+   * - output hold in the timing models
+     - optimistic, see Timing model
+     - model check
+   * - wire capacitance in the timing models
+     - nominal, not sign-off's 1.12 and 0.88
+     - see Views
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - source
+   * - die size, pin edges and layers
+     - ``vfe_top.lef``, checked against the routed DEF
+   * - mean clock arrivals
+     - header of ``vfe_top_func.sdc`` and ``vfe_top_shift.sdc``
+   * - clock insertion of the model
+     - ``vfe_top_<corner>.lib``
+   * - clock arrivals after the tree
+     - the top's clock latency report after the tree, run 24
+   * - port budgets, uncertainty, derates
+     - the document Timing constraints, section Top budgets
+   * - strap widths, pitch and feed points
+     - the top's floorplan script and sign-off configuration
+   * - drop estimates
+     - the top's drop estimate after the tree, run 24
+   * - chain lengths
+     - the chain reports of both placed levels, run 24
+   * - known misses
+     - the run record of run 24
