@@ -131,7 +131,8 @@ check-longlife-fault: scripts/check_longlife.py scripts/longlife_setup.py tests/
 	  echo "check_longlife passed libraries scaled by 1.07"; exit 1; \
 	fi
 	@for name in sg13g2_stdcell RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do \
-	  grep -m 1 -E "FAIL $${name}_slow_1p08V_125C_aged.lib:[0-9]+: .* is not 1.08 times" $(HANDOFF_FAULTS)/longlife.txt || \
+	  grep -E "FAIL $${name}_slow_1p08V_125C_aged.lib: [1-9][0-9]* of [0-9]+ table values are not 1.08 times" \
+	    $(HANDOFF_FAULTS)/longlife.txt || \
 	    { echo "check_longlife missed the scaling of $$name"; exit 1; }; \
 	done
 	@echo "check_longlife caught every file scaled by 1.07"

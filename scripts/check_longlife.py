@@ -43,6 +43,7 @@ def compare(kit_file, aged_file, errors):
         errors.append("%s: cells missing: %s" % (name, " ".join(missing)))
 
     scaled = 0
+    wrong = 0
     tables = 0
     library_seen = False
     for number, ((kit_line, first), aged_line) in enumerate(zip(setup.table_lines(kit_lines), aged_lines), 1):
@@ -68,6 +69,7 @@ def compare(kit_file, aged_file, errors):
         for kit_value, aged_value in zip(kit_values, aged_values):
             expected = kit_value * AGING
             if abs(aged_value - expected) > tolerance(expected):
+                wrong += 1
                 errors.append("%s: %g is not %g times the kit's %g (expected %.6g)"
                               % (where, aged_value, AGING, kit_value, expected))
         scaled += len(kit_values)
@@ -77,7 +79,7 @@ def compare(kit_file, aged_file, errors):
     groups = sum(1 for line in kit_lines if setup.GROUP_START.match(line))
     if tables != groups:
         errors.append("%s: %d tables scaled, the kit's file has %d delay and transition groups" % (name, tables, groups))
-    return scaled
+    return scaled, wrong
 
 
 def main():
@@ -86,6 +88,7 @@ def main():
     args = parser.parse_args()
 
     errors = []
+    summary = []
     for kit_file, aged_name in setup.liberty_pairs():
         aged_file = os.path.join(args.aged, aged_name)
         if not os.path.isfile(kit_file):
@@ -94,13 +97,17 @@ def main():
         if not os.path.isfile(aged_file):
             errors.append("aged file missing: %s (run scripts/longlife_setup.py)" % aged_file)
             continue
-        scaled = compare(kit_file, aged_file, errors)
+        scaled, wrong = compare(kit_file, aged_file, errors)
+        if wrong:
+            summary.append("%s: %d of %d table values are not %g times the kit's" % (aged_name, wrong, scaled, AGING))
         if scaled == 0:
             errors.append("%s: no delay or transition values found" % aged_name)
         else:
             print("check_longlife: %s: %d table values compared" % (aged_name, scaled))
 
     if errors:
+        for line in summary:
+            print("check_longlife: FAIL %s" % line)
         for error in errors[:50]:
             print("check_longlife: FAIL %s" % error)
         if len(errors) > 50:

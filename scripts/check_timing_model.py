@@ -126,6 +126,10 @@ def main():
         delays = dict(re.findall(r"timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(\"([-\d.]+)\"\)", body))
         print("check_timing_model: %s insertion in the model: min %s ns, max %s ns" % (
             clock, delays.get("min", "none"), delays.get("max", "none")))
+        if len(delays) != 2:
+            faults.append("%s: the model has no clock tree path for its insertion" % clock)
+        elif float(delays["min"]) > float(delays["max"]):
+            print("check_timing_model: note: %s has its min insertion above its max" % clock)
     print("check_timing_model: %-11s %-6s %-7s %5s %11s  %s" % ("ports", "check", "arcs", "count", "model-flat", "worst at"))
     for check, index, direction in kinds:
         for name, pattern in GROUPS + [("other", "")]:
@@ -135,8 +139,10 @@ def main():
             count, difference, port = worst[key]
             note = "" if (check, direction) in judged else "  (not judged, the model has only the latest arc)"
             print("check_timing_model: %-11s %-6s %-7s %5d %8.3f ns  %s%s" % (name, check, direction, count, difference, port, note))
-    if not worst:
-        faults.append("no port compared")
+    for name in ("fill", "vector", "B-mode", "AHB", "scan"):
+        for check, index, direction in kinds[:3]:
+            if (name, check, direction) not in worst:
+                faults.append("%s ports: no %s arc at any %s" % (name, check, direction))
     for fault in faults[:30]:
         print("check_timing_model: FAIL %s" % fault)
     if len(faults) > 30:
