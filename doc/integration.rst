@@ -254,10 +254,13 @@ port within 10 ps. Three properties of the models matter for the chip:
 
 * The arcs carry no derate. The chip's derates apply to them as they would to the block's cells.
 * Each output has only its latest arc, so the model cannot show how early an output changes, and
-  hold at the chip's side of an output read from the model is optimistic. On the development data
-  the earliest change came up to 3 ns before the model's arc at the slow corner, on ``ahb_hrdata``.
-  Hold of paths from the block's outputs must therefore be judged on the block's netlist and SPEF.
-  The model check prints this difference and does not judge it.
+  hold at the chip's side of an output read from the model is optimistic, by several ns on the AHB
+  read data, whose earliest and latest paths differ most. Hold of paths from the block's outputs must
+  therefore be judged on the block's netlist and SPEF. The model check prints this difference for
+  every port group and does not judge it.
+* The model's ``clk_core`` insertion can come out with its minimum above its maximum, because the
+  two are taken over different sinks. The chip's tree should be balanced against the mean arrival
+  in the SDC header, and the model check notes the case when it occurs.
 * ``scan_en`` and ``test_mode`` have no arcs in the models, which are written in ``func`` mode.
 
 Supplies
