@@ -50,7 +50,9 @@ set header [join [list \
   "# On the routed top the means are" \
   {*}$notes \
   "# Each budget refers to the pin named, the register clock pin nearest the mean at every corner."] \n]
-regsub -line {^source /opt/signoff/sdc\.tcl$} $interfaces $header interfaces
+if {![regsub -line {^source /opt/signoff/sdc\.tcl$} $interfaces $header interfaces]} {
+  utl::error FLW 926 "$interfaces_file does not source the mean arrival procedures where expected."
+}
 regsub -all -line {^set \w+ \[at_mean_arrival \w+\]\n} $interfaces {} interfaces
 regsub {if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n\s*(set_propagated_clock \[all_clocks\])\n\}} \
   $interfaces {\1} interfaces
