@@ -296,7 +296,7 @@ The chip must join every strap at both ends, or strap over the block's TopMetal2
      - from the release build
      -
 
-The estimate reads high. On the routed two-lane top it gave 5.53% where sign-off gave 3.80%.
+The estimate reads high. On the routed two-lane top of run 21 it gave 5.53% where sign-off gave 3.80%.
 
 Routing over the block
 ----------------------
