@@ -37,7 +37,8 @@ $(BUILD)/%/reports/check_clock_trunks.ok: $(BUILD)/%/6_final.odb scripts/check_c
 	$(call openroad,check_clock_trunks) scripts/check_clock_trunks.tcl
 	touch $@
 
-# The same check on a copy with three spoiled trunks must fail on exactly those, or the check itself is broken.
+# The same check on a copy with four spoiled trunks must fail on each of them, or the check itself is broken.
+# The spacing fault names the planted neighbour too.
 check-trunks-fault-%: $(BUILD)/vfe_%/6_final.odb scripts/check_clock_trunks.tcl
 	@mkdir -p $(BUILD)/vfe_$*/logs
 	@if env BLOCK=vfe_$* BUILD_DIR=$(BUILD)/vfe_$* FAULTS=1 REPORT=check_clock_trunks_faults.txt \
@@ -46,10 +47,14 @@ check-trunks-fault-%: $(BUILD)/vfe_%/6_final.odb scripts/check_clock_trunks.tcl
 	  echo "check_clock_trunks passed a faulty vfe_$* layout"; exit 1; \
 	fi
 	@report=$(BUILD)/vfe_$*/reports/check_clock_trunks_faults.txt; \
-	for fault in "rule:has no clock rule" "layer:runs on Metal3" "width:has a 0.20 um wire on Metal5"; do \
-	  net=$$(awk -v kind=$${fault%%:*} '$$1 == "PLANTED" && $$2 == kind { print $$3 }' $$report); \
-	  grep -F "FAIL $$net $${fault#*:}" $$report || \
-	    { echo "check_clock_trunks missed the $${fault%%:*} fault on $$net"; exit 1; }; \
+	for fault in "rule:has no clock rule" "layer:runs on Metal3" "width:has a 0.20 um wire on Metal5" \
+	    "spacing:is 0.21 um from"; do \
+	  kind=$${fault%%:*}; \
+	  net=$$(awk -v kind=$$kind '$$1 == "PLANTED" && $$2 == kind { print $$3 }' $$report); \
+	  other=$$(awk -v kind=$$kind '$$1 == "PLANTED" && $$2 == kind && NF > 3 { print " " $$4 " on" }' $$report); \
+	  test -n "$$net" || { echo "check_clock_trunks planted no $$kind fault in vfe_$*"; exit 1; }; \
+	  grep -F "FAIL $$net $${fault#*:}$$other" $$report || \
+	    { echo "check_clock_trunks missed the $$kind fault on $$net"; exit 1; }; \
 	done
 	@echo "check_clock_trunks caught every planted fault in vfe_$*"
 

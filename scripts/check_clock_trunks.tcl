@@ -1,20 +1,28 @@
 # Clock trunks of a routed or globally routed block: Metal4 and Metal5 only, at double width and spacing, run in openroad
+#
+# On a routed block every trunk must carry a rule of at least double width and spacing on Metal4 and Metal5,
+# its wires must be at least double width there, and its shapes there must keep double spacing to every shape
+# of another net, supply wires, pins and obstructions included. Below Metal4 a trunk may only have the via
+# stacks down to its own pins (buffers, clock gates, the clock port). A via pad or a wire on Metal1 to Metal3
+# passes when it lies inside one of those pin shapes grown by 0.15 um on each side, and a patch when it lies
+# inside the pin grown by 0.58 um. A single-cut pad is 0.29 um long (0.19 um cut, 0.05 um end enclosure)
+# and the detailed router puts the cut centre on the pin, so a stack reaches 0.145 um past it. The router
+# lengthens a pad on Metal2 or Metal3 with a patch to the minimum area of 0.144 um2, 0.72 um at 0.20 um
+# width, which reaches 0.72 - 0.145 = 0.575 um past the pin. A jog of one track on Metal2 or Metal3 reaches
+# 0.18 um or more and fails.
+# Before detailed routing the global route's guides are judged instead, by the layer and rule checks only.
 set block_name $::env(BLOCK)
 set build_dir $::env(BUILD_DIR)
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/6_final.odb"}]
 set report_name [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "check_clock_trunks.txt"}]
 read_db $database
 file mkdir $build_dir/reports
+set started [clock milliseconds]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set trunk_layers {Metal4 Metal5}
 set trunk_level [[$tech findLayer Metal4] getRoutingLevel]
-
-# Pin access reach
-# Wire below Metal4 counts as pin access within one global-routing cell of one of the net's pins, the
-# region where the global route gives the lower layers to reach a pin.
-set stub_reach [ord::dbu_to_microns [$block getGCellTileSize]]
 
 proc um {value} {
   return [ord::dbu_to_microns $value]
@@ -144,6 +152,128 @@ proc pin_distance {boxes x1 y1 x2 y2} {
   return [um [expr {round($nearest)}]]
 }
 
+# Pin shapes of a net, one rectangle per shape on any layer
+proc pin_shapes {net} {
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      set box [lindex $geometry 1]
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Wire shapes
+# A routed wire is read as rectangles, one per layer: segments with their end extensions and via pads from
+# the path iterator, and patches from the decoder, because the iterator skips the decoder's RECT entries.
+# A patch is stored as four offsets from the point before it.
+proc via_pads {via} {
+  global pads
+  if {![info exists pads($via)]} {
+    set bbox [$via getBBox]
+    set list {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] ne "ROUTING"} continue
+      lappend list [$layer getName] [expr {[$box xMin] - [$bbox xMin]}] [expr {[$box yMin] - [$bbox yMin]}] \
+        [expr {[$box xMax] - [$bbox xMin]}] [expr {[$box yMax] - [$bbox yMin]}]
+    }
+    set pads($via) $list
+  }
+  return $pads($via)
+}
+
+proc wire_shapes {wire layers} {
+  global path_itr path pshape decoder
+  set shapes {}
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set x [$shape xMin]
+        set y [$shape yMin]
+        foreach {layer_name x1 y1 x2 y2} [via_pads $via] {
+          if {$layer_name in $layers} {
+            lappend shapes [list $layer_name via [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+          }
+        }
+      } else {
+        set layer_name [[$shape getTechLayer] getName]
+        if {$layer_name in $layers} {
+          lappend shapes [list $layer_name wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+
+  $decoder begin $wire
+  set layer_name ""
+  set x 0
+  set y 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set layer_name [[$decoder getLayer] getName]
+    } elseif {$op == $::odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set layer_name [[$decoder getLayer] getName]
+    } elseif {$op == $::odb::dbWireDecoder_RECT && $layer_name in $layers} {
+      set index [$decoder getJunctionId]
+      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
+      lappend shapes [list $layer_name patch [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  return $shapes
+}
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set pshape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+
+# Via stack allowance
+# Reach of a shape below Metal4 past the nearest of the net's pin shapes, held to the via stack's reach, or to
+# the landing's for a patch.
+set stack_reach [ord::microns_to_dbu 0.15]
+set landing_reach [ord::microns_to_dbu 0.58]
+set all_layers [lmap layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  $layer getName
+}]
+set low_layers [lmap layer_name $all_layers {
+  if {[[$tech findLayer $layer_name] getRoutingLevel] >= $trunk_level} continue
+  set layer_name
+}]
+
+proc pin_reach {pins x1 y1 x2 y2} {
+  set reach Inf
+  foreach pin $pins {
+    lassign $pin px1 py1 px2 py2
+    set reach [expr {min($reach, max(0, $px1 - $x1, $x2 - $px2, $py1 - $y1, $y2 - $py2))}]
+  }
+  return $reach
+}
+
+proc allowed {kind reach} {
+  global stack_reach landing_reach
+  return [expr {$reach <= ($kind eq "patch" ? $landing_reach : $stack_reach)}]
+}
+
 # Wires or guides
 # A database from before detailed routing has no trunk wires, and its trunks are judged by the global route's
 # guides instead, by the same rules.
@@ -164,9 +294,9 @@ proc plant_guide {net layer_name x y} {
 }
 
 # Planted faults
-# With FAULTS set, three trunks are spoiled before the check, one for each rule, and the spoiled copy is
-# written beside the reports. The check must then name each of them. On guides the third fault is a guide on
-# TopMetal1 in place of a narrow wire.
+# With FAULTS set, trunks are spoiled before the check, one for each rule, and the spoiled copy is written
+# beside the reports. The check must then name each of them. On guides there is no spacing fault, and the
+# width fault becomes a guide on TopMetal1.
 proc plant_path {net layer_name x1 y1 x2 y2} {
   set encoder [odb::dbWireEncoder]
   $encoder append [$net getWire]
@@ -187,22 +317,62 @@ proc pin_span {net} {
   return $span
 }
 
+proc display_name {net} {
+  return [string map {\\ {}} [$net getName]]
+}
+
+# A trunk is spoiled only where it is clean, so that the check must find the planted fault and not one the
+# router left.
+proc clean {net kind} {
+  global all_layers low_layers trunk_layers tech
+  if {$kind eq "rule"} {
+    return [expr {[$net getNonDefaultRule] ne "NULL"}]
+  }
+  set pins [pin_shapes $net]
+  foreach shape [wire_shapes [$net getWire] $all_layers] {
+    lassign $shape layer_name shape_kind x1 y1 x2 y2
+    if {$kind eq "layer" && $layer_name ni $trunk_layers &&
+        ($layer_name ni $low_layers || ![allowed $shape_kind [pin_reach $pins $x1 $y1 $x2 $y2]])} {
+      return 0
+    }
+    if {$kind eq "width" && $layer_name eq "Metal5" && $shape_kind eq "wire" &&
+        min($x2 - $x1, $y2 - $y1) < 2 * [[$tech findLayer Metal5] getWidth]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc pick {kind} {
+  global routed spoiled guides_only
+  foreach net $routed {
+    if {$net ni $spoiled && ($guides_only || [clean $net $kind])} {
+      lappend spoiled $net
+      return $net
+    }
+  }
+  utl::error FLW 806 "No clean trunk left to plant the $kind fault on."
+}
+
 if {[info exists ::env(FAULTS)]} {
   set routed [lsort -integer -decreasing -index 0 [lmap net $trunks {
     if {$guides_only ? [llength [$net getGuides]] == 0 : [$net getWire] eq "NULL"} continue
     lassign [pin_span $net] x1 y1 x2 y2
     list [expr {$x2 - $x1 + $y2 - $y1}] $net
   }]]
-  if {[llength $routed] < 3} {
-    utl::error FLW 803 "Fewer than three routed trunks to spoil."
+  if {[llength $routed] < 4} {
+    utl::error FLW 803 "Fewer than four routed trunks to spoil."
   }
+  set routed [lmap entry $routed {lindex $entry 1}]
+  set spoiled {}
+
   set planted {}
-  lassign [lindex $routed 0] span net
+  set net [pick rule]
   $net setNonDefaultRule NULL
-  lappend planted "rule [string map {\\ {}} [$net getName]]"
+  lappend planted "rule [display_name $net]"
   set third [expr {$guides_only ? {top TopMetal1} : {width Metal5}}]
-  foreach {kind layer_name} [concat layer Metal3 $third] index {1 2} {
-    set net [lindex $routed $index 1]
+  foreach {kind layer_name} [concat layer Metal3 $third] {
+    set net [pick $kind]
     lassign [pin_span $net] x1 y1 x2 y2
     set center_x [expr {($x1 + $x2) / 2}]
     set center_y [expr {($y1 + $y2) / 2}]
@@ -221,39 +391,97 @@ if {[info exists ::env(FAULTS)]} {
     } else {
       plant_path $net $layer_name $plant_x $plant_y [expr {$plant_x + $step}] $plant_y
     }
-    lappend planted "$kind [string map {\\ {}} [$net getName]]"
+    lappend planted "$kind [display_name $net]"
+  }
+
+  # Neighbour at single spacing
+  # A 2 um wire of a signal net is drawn beside the middle of the longest Metal4 or Metal5 segment of another
+  # trunk, its edge at the layer's minimum spacing from the trunk's edge. The report names the neighbour, so
+  # the trunk's own faults cannot stand in for it.
+  if {!$guides_only} {
+    set other_net NULL
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+        set other_net $net
+        break
+      }
+    }
+    set target {}
+    foreach net $routed {
+      if {$net in $spoiled} continue
+      set longest 0
+      foreach shape [wire_shapes [$net getWire] $trunk_layers] {
+        lassign $shape layer_name kind x1 y1 x2 y2
+        set length [expr {max($x2 - $x1, $y2 - $y1)}]
+        if {$kind eq "wire" && $length > $longest} {
+          set longest $length
+          set target [list $net {*}$shape]
+        }
+      }
+      if {$longest >= [ord::microns_to_dbu 3]} break
+      set target {}
+    }
+    if {$other_net eq "NULL" || [llength $target] == 0} {
+      utl::error FLW 804 "No signal net or no trunk segment of 3 um on Metal4 or Metal5 to plant a neighbour beside."
+    }
+    lassign $target net layer_name kind x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    set offset [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+    set half [ord::microns_to_dbu 1]
+    if {$x2 - $x1 >= $y2 - $y1} {
+      set y [expr {$y2 + $offset}]
+      set x [expr {($x1 + $x2) / 2}]
+      plant_path $other_net $layer_name [expr {$x - $half}] $y [expr {$x + $half}] $y
+    } else {
+      set x [expr {$x2 + $offset}]
+      set y [expr {($y1 + $y2) / 2}]
+      plant_path $other_net $layer_name $x [expr {$y - $half}] $x [expr {$y + $half}]
+    }
+    lappend planted "spacing [display_name $net] [display_name $other_net] [format %.2f [um [$layer getSpacing]]]"
   }
   write_db $build_dir/reports/check_clock_trunks_faulty.odb
 }
 
-# Rule and wires of each trunk
-# Wire below Metal4 away from the pins, and narrow wire on Metal4 and Metal5, are summed up for each net
-# and layer.
+# Rule of each trunk
 set faults {}
+set classes [dict create rule 0 layer 0 width 0 spacing 0 route 0]
+proc fault {class text} {
+  global faults classes
+  lappend faults $text
+  dict incr classes $class
+}
+
+foreach net $trunks {
+  set name [display_name $net]
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    fault rule "$name has no clock rule"
+    continue
+  }
+  foreach layer_name $trunk_layers {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] < 2 * [$layer getWidth] || [$layer_rule getSpacing] < 2 * [$layer getSpacing]} {
+      fault rule "$name has rule [$rule getName], not double width and spacing on $layer_name"
+    }
+  }
+}
+
+# Guides of each trunk
+# Guides below Metal4 count as pin access within one global-routing cell of one of the net's pins, the
+# region where the global route gives the lower layers to reach a pin.
 set trunk_length 0.0
 set low_length 0.0
 set farthest_stub 0.0
-foreach net $trunks {
-  set name [string map {\\ {}} [$net getName]]
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} {
-    lappend faults "$name has no clock rule"
-  } else {
-    foreach layer_name $trunk_layers {
-      set layer [$tech findLayer $layer_name]
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule eq "NULL" || [$layer_rule getWidth] < 2 * [$layer getWidth] || [$layer_rule getSpacing] < 2 * [$layer getSpacing]} {
-        lappend faults "$name has rule [$rule getName], not double width and spacing on $layer_name"
-      }
-    }
-  }
-
-  set boxes [pin_boxes $net]
-  set strays [dict create]
-  if {$guides_only} {
+set stub_reach [um [$block getGCellTileSize]]
+if {$guides_only} {
+  foreach net $trunks {
+    set name [display_name $net]
+    set boxes [pin_boxes $net]
+    set strays [dict create]
     set guides [$net getGuides]
     if {[llength $guides] == 0} {
-      lappend faults "$name has no global route"
+      fault route "$name has no global route"
       continue
     }
     foreach guide $guides {
@@ -291,83 +519,249 @@ foreach net $trunks {
     }
     dict for {layer_name stray} $strays {
       lassign $stray reach total
-      lappend faults [format "%s runs on %s up to %.2f um from its pins (%.1f um of guide)" $name $layer_name $reach $total]
+      if {$reach == Inf} {
+        fault layer [format "%s runs on %s (%.1f um of guide)" $name $layer_name $total]
+      } else {
+        fault layer [format "%s runs on %s up to %.2f um from its pins (%.1f um of guide)" $name $layer_name $reach $total]
+      }
     }
-    continue
   }
+}
 
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    lappend faults "$name is not routed"
-    continue
-  }
-  set narrow [dict create]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  set width 0
-  set last {}
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
-        $::odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-      set width [$layer getWidth]
-      set last {}
-    } elseif {$op == $::odb::dbWireDecoder_RULE} {
-      set width [[$decoder getRule] getWidth]
-    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-      if {[llength $last] == 2 && $point ne $last} {
-        lassign $last x1 y1
-        lassign $point x2 y2
-        set length [um [expr {abs($x2 - $x1) + abs($y2 - $y1)}]]
-        set layer_name [$layer getName]
-        if {[$layer getRoutingLevel] < $trunk_level} {
-          set distance [expr {max([pin_distance $boxes $x1 $y1 $x1 $y1], [pin_distance $boxes $x2 $y2 $x2 $y2])}]
-          set farthest_stub [expr {max($farthest_stub, $distance)}]
-          if {$distance > $stub_reach} {
-            set low_length [expr {$low_length + $length}]
-            dict update strays $layer_name stray {
-              lassign [expr {[info exists stray] ? $stray : {0 0}}] reach total
-              set stray [list [expr {max($reach, $distance)}] [expr {$total + $length}]]
-            }
-          }
-        } elseif {$layer_name ni $trunk_layers} {
-          dict update strays $layer_name stray {
-            lassign [expr {[info exists stray] ? $stray : {0 0}}] reach total
-            set stray [list Inf [expr {$total + $length}]]
-          }
-        } else {
+# Wires of each trunk
+# Every shape on Metal4 and Metal5 is kept for the spacing check, and segments there are held to double
+# width.
+set trunk_shapes {}
+set low_counts [dict create]
+foreach kind {wire via patch} {
+  dict set low_counts $kind {0 0 0.0}
+}
+if {!$guides_only} {
+  foreach net $trunks {
+    set name [display_name $net]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      fault route "$name is not routed"
+      continue
+    }
+    set pins [pin_shapes $net]
+    set strays [dict create]
+    set narrow [dict create]
+    foreach shape [wire_shapes $wire $all_layers] {
+      lassign $shape layer_name kind x1 y1 x2 y2
+      set length [um [expr {max($x2 - $x1, $y2 - $y1)}]]
+      if {$layer_name in $trunk_layers} {
+        lappend trunk_shapes [list $net {*}$shape]
+        if {$kind eq "wire"} {
           set trunk_length [expr {$trunk_length + $length}]
-          if {$width < 2 * [$layer getWidth]} {
+          set width [expr {min($x2 - $x1, $y2 - $y1)}]
+          if {$width < 2 * [[$tech findLayer $layer_name] getWidth]} {
             dict set narrow $layer_name [expr {[dict exists $narrow $layer_name] ? min($width, [dict get $narrow $layer_name]) : $width}]
           }
         }
+      } elseif {$layer_name in $low_layers} {
+        set reach [pin_reach $pins $x1 $y1 $x2 $y2]
+        lassign [dict get $low_counts $kind] passed failed failed_length
+        if {[allowed $kind $reach]} {
+          dict set low_counts $kind [list [incr passed] $failed $failed_length]
+          continue
+        }
+        dict set low_counts $kind [list $passed [incr failed] [expr {$failed_length + $length}]]
+        set farthest_stub [expr {max($farthest_stub, [um $reach])}]
+        set low_length [expr {$low_length + ($kind eq "wire" ? $length : 0)}]
+        dict update strays $layer_name stray {
+          lassign [expr {[info exists stray] ? $stray : {0 0 0}}] farthest total count
+          set stray [list [expr {max($farthest, [um $reach])}] [expr {$total + ($kind eq "wire" ? $length : 0)}] [incr count]]
+        }
+      } else {
+        dict update strays $layer_name stray {
+          lassign [expr {[info exists stray] ? $stray : {0 0 0}}] farthest total count
+          set stray [list Inf [expr {$total + ($kind eq "wire" ? $length : 0)}] [incr count]]
+        }
       }
-      set last $point
-      set layer [$decoder getLayer]
-    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      set bottom [$via getBottomLayer]
-      if {[$bottom getRoutingLevel] < $trunk_level && [llength $last] == 2} {
-        set distance [pin_distance $boxes {*}$last {*}$last]
-        set farthest_stub [expr {max($farthest_stub, $distance)}]
-        if {$distance > $stub_reach} {
-          dict update strays [$bottom getName] stray {
-            lassign [expr {[info exists stray] ? $stray : {0 0}}] reach total
-            set stray [list [expr {max($reach, $distance)}] $total]
+    }
+    dict for {layer_name stray} $strays {
+      lassign $stray farthest total count
+      if {$farthest == Inf} {
+        fault layer [format "%s runs on %s (%.1f um of wire, %d shapes)" $name $layer_name $total $count]
+      } else {
+        fault layer [format "%s runs on %s up to %.2f um from its pins (%.1f um of wire, %d shapes)" $name $layer_name $farthest $total $count]
+      }
+    }
+    dict for {layer_name narrowest} $narrow {
+      fault width [format "%s has a %.2f um wire on %s" $name [um $narrowest] $layer_name]
+    }
+  }
+}
+
+# Spacing on Metal4 and Metal5
+# Trunk shapes are binned on a 10 um grid, each grown by the double spacing. Every other shape on the two
+# layers (wires, vias and patches of every net, supply wires, pins, obstructions) is then looked up in the
+# bins it covers, and its distance to each trunk shape there is measured corner to corner.
+set bin_size [ord::microns_to_dbu 10]
+set required [dict create]
+foreach layer_name $trunk_layers {
+  dict set required $layer_name [expr {2 * [[$tech findLayer $layer_name] getSpacing]}]
+}
+array set bins {}
+set index 0
+foreach entry $trunk_shapes {
+  lassign $entry net layer_name kind x1 y1 x2 y2
+  set grow [dict get $required $layer_name]
+  for {set bin_x [expr {($x1 - $grow) / $bin_size}]} {$bin_x <= ($x2 + $grow) / $bin_size} {incr bin_x} {
+    for {set bin_y [expr {($y1 - $grow) / $bin_size}]} {$bin_y <= ($y2 + $grow) / $bin_size} {incr bin_y} {
+      lappend bins($layer_name,$bin_x,$bin_y) $index
+    }
+  }
+  incr index
+}
+
+# Rectangle turned by an instance orientation
+proc orient_box {orient x1 y1 x2 y2} {
+  set corners [switch $orient {
+    R0 { list $x1 $y1 $x2 $y2 }
+    R90 { list [expr {-$y1}] $x1 [expr {-$y2}] $x2 }
+    R180 { list [expr {-$x1}] [expr {-$y1}] [expr {-$x2}] [expr {-$y2}] }
+    R270 { list $y1 [expr {-$x1}] $y2 [expr {-$x2}] }
+    MY { list [expr {-$x1}] $y1 [expr {-$x2}] $y2 }
+    MYR90 { list [expr {-$y1}] [expr {-$x1}] [expr {-$y2}] [expr {-$x2}] }
+    MX { list $x1 [expr {-$y1}] $x2 [expr {-$y2}] }
+    MXR90 { list $y1 $x1 $y2 $x2 }
+  }]
+  lassign $corners ax ay bx by
+  return [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
+
+set closest [dict create]
+set neighbour_shapes 0
+set nearest [dict create]
+proc neighbour {source owner owner_net layer_name x1 y1 x2 y2} {
+  global bins bin_size trunk_shapes required closest neighbour_shapes nearest
+  incr neighbour_shapes
+  set limit [dict get $required $layer_name]
+  for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
+    for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
+      if {![info exists bins($layer_name,$bin_x,$bin_y)]} continue
+      foreach index $bins($layer_name,$bin_x,$bin_y) {
+        lassign [lindex $trunk_shapes $index] net - - tx1 ty1 tx2 ty2
+        if {$net eq $owner_net} continue
+        set dx [expr {max(0, $tx1 - $x2, $x1 - $tx2)}]
+        set dy [expr {max(0, $ty1 - $y2, $y1 - $ty2)}]
+        set gap [expr {hypot($dx, $dy)}]
+        if {![dict exists $nearest $source] || $gap < [dict get $nearest $source]} {
+          dict set nearest $source $gap
+        }
+        if {$gap >= $limit} continue
+        set key [list [display_name $net] $owner $layer_name]
+        if {![dict exists $closest $key] || $gap < [dict get $closest $key]} {
+          dict set closest $key $gap
+        }
+      }
+    }
+  }
+}
+
+if {!$guides_only} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [wire_shapes $wire $trunk_layers] {
+        neighbour wires [display_name $net] $net {*}[lreplace $shape 1 1]
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          set x [$sbox xMin]
+          set y [$sbox yMin]
+          foreach {layer_name x1 y1 x2 y2} [via_pads $via] {
+            if {$layer_name in $trunk_layers} {
+              neighbour supply [display_name $net] $net $layer_name [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+            }
+          }
+        } elseif {[[$sbox getTechLayer] getName] in $trunk_layers} {
+          neighbour supply [display_name $net] $net [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        }
+      }
+    }
+  }
+
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer_name [[$box getTechLayer] getName]
+        if {$layer_name in $trunk_layers} {
+          neighbour ports "port [$bterm getName]" [$bterm getNet] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+
+  # Pins and obstructions of cells
+  # Only masters with shapes on Metal4 or Metal5 are looked at, so the standard cells are skipped. The
+  # obstructions are turned by the instance's orientation and moved onto its outline by hand, because the
+  # Tcl binding of dbTransform::apply takes no rectangle.
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![dict exists $masters $master_name]} {
+      set upper 0
+      foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] in $trunk_layers} {
+          set upper 1
+        }
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $trunk_layers} {
+              set upper 1
+            }
           }
         }
       }
-      set layer [$decoder getLayer]
+      dict set masters $master_name $upper
+    }
+    if {![dict get $masters $master_name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        if {[$layer getName] in $trunk_layers} {
+          neighbour pins "pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]" $net [$layer getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    set orient [$inst getOrient]
+    set bbox [$inst getBBox]
+    lassign [orient_box $orient 0 0 [$master getWidth] [$master getHeight]] outline_x outline_y
+    set shift_x [expr {[$bbox xMin] - $outline_x}]
+    set shift_y [expr {[$bbox yMin] - $outline_y}]
+    foreach box [$master getObstructions] {
+      set layer_name [[$box getTechLayer] getName]
+      if {$layer_name ni $trunk_layers} continue
+      lassign [orient_box $orient [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      neighbour obstructions "obstruction of [string map {\\ {}} [$inst getName]]" NULL $layer_name [expr {$x1 + $shift_x}] [expr {$y1 + $shift_y}] \
+        [expr {$x2 + $shift_x}] [expr {$y2 + $shift_y}]
     }
   }
-  dict for {layer_name stray} $strays {
-    lassign $stray reach total
-    lappend faults [format "%s runs on %s up to %.2f um from its pins (%.1f um of wire)" $name $layer_name $reach $total]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer_name [[$box getTechLayer] getName]
+    if {$layer_name in $trunk_layers} {
+      neighbour obstructions "block obstruction" NULL $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
   }
-  dict for {layer_name narrowest} $narrow {
-    lappend faults [format "%s has a %.2f um wire on %s" $name [um $narrowest] $layer_name]
+  if {$neighbour_shapes == 0} {
+    utl::error FLW 805 "No shape on Metal4 or Metal5 besides the trunks in $database."
+  }
+
+  dict for {key gap} $closest {
+    lassign $key name owner layer_name
+    fault spacing [format "%s is %.2f um from %s on %s" $name [um [expr {round($gap)}]] $owner $layer_name]
   }
 }
 
@@ -378,10 +772,32 @@ set lines [list \
   [format "%-28s %s" clock_roots [join [lmap net [dict values $roots] {$net getName}] " "]] \
   [format "%-28s %d" trunk_nets [llength $trunks]] \
   [format "%-28s %d" leaf_nets $leaves] \
-  [format "%-28s %.0f" trunk_wire_um $trunk_length] \
-  [format "%-28s %.0f" wire_below_metal4_off_pins_um $low_length] \
-  [format "%-28s %.2f (at most %.1f)" farthest_low_wire_um $farthest_stub $stub_reach] \
-  [format "%-28s %d" faults [llength $faults]]]
+  [format "%-28s %.0f" trunk_wire_um $trunk_length]]
+if {$guides_only} {
+  lappend lines \
+    [format "%-28s %.0f" wire_below_metal4_off_pins_um $low_length] \
+    [format "%-28s %.2f (at most %.1f)" farthest_low_wire_um $farthest_stub $stub_reach]
+} else {
+  lappend lines \
+    [format "%-28s %.2f um, patches %.2f um" low_shape_reach [um $stack_reach] [um $landing_reach]] \
+    {*}[lmap kind {wire via patch} {
+      lassign [dict get $low_counts $kind] passed failed failed_length
+      format "%-28s %d within reach, %d beyond (%.1f um)" low_${kind}_shapes $passed $failed $failed_length
+    }] \
+    [format "%-28s %.1f" low_wire_off_pins_um $low_length] \
+    [format "%-28s %.2f" farthest_low_shape_um $farthest_stub] \
+    [format "%-28s %d" neighbour_shapes $neighbour_shapes] \
+    [format "%-28s %s" nearest_neighbour_um [join [lmap source {wires supply pins ports obstructions} {
+      if {[dict exists $nearest $source]} {
+        format "%s:%.2f" $source [um [expr {round([dict get $nearest $source])}]]
+      } else {
+        format "%s:none" $source
+      }
+    }] " "]]
+}
+lappend lines \
+  [format "%-28s %.1f" run_time_s [expr {([clock milliseconds] - $started) / 1000.0}]] \
+  [format "%-28s %d (%s)" faults [llength $faults] [join [lmap {class count} $classes {format "%s %d" $class $count}] ", "]]
 if {[info exists planted]} {
   foreach entry $planted {
     lappend lines "PLANTED $entry"
