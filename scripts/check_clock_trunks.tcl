@@ -531,6 +531,10 @@ if {$guides_only} {
 # Wires of each trunk
 # Every shape on Metal4 and Metal5 is kept for the spacing check, and segments there are held to double
 # width.
+# Wires beyond the allowance are told apart in the summary as jogs beside a pin, reaching at most 1 um past
+# it, and runs.
+set jog_reach [ord::microns_to_dbu 1]
+set wire_spread [dict create jogs {0 0.0} runs {0 0.0}]
 set trunk_shapes {}
 set low_counts [dict create]
 foreach kind {wire via patch} {
@@ -567,8 +571,13 @@ if {!$guides_only} {
           continue
         }
         dict set low_counts $kind [list $passed [incr failed] [expr {$failed_length + $length}]]
+        if {$kind eq "wire"} {
+          dict update wire_spread [expr {$reach <= $jog_reach ? "jogs" : "runs"}] spread {
+            lassign $spread count total
+            set spread [list [incr count] [expr {$total + $length}]]
+          }
+        }
         set farthest_stub [expr {max($farthest_stub, [um $reach])}]
-        set low_length [expr {$low_length + ($kind eq "wire" ? $length : 0)}]
         dict update strays $layer_name stray {
           lassign [expr {[info exists stray] ? $stray : {0 0 0}}] farthest total count
           set stray [list [expr {max($farthest, [um $reach])}] [expr {$total + ($kind eq "wire" ? $length : 0)}] [incr count]]
@@ -784,7 +793,10 @@ if {$guides_only} {
       lassign [dict get $low_counts $kind] passed failed failed_length
       format "%-28s %d within reach, %d beyond (%.1f um)" low_${kind}_shapes $passed $failed $failed_length
     }] \
-    [format "%-28s %.1f" low_wire_off_pins_um $low_length] \
+    {*}[lmap spread {jogs runs} {
+      lassign [dict get $wire_spread $spread] count total
+      format "%-28s %d (%.1f um)" low_wire_$spread $count $total
+    }] \
     [format "%-28s %.2f" farthest_low_shape_um $farthest_stub] \
     [format "%-28s %d" neighbour_shapes $neighbour_shapes] \
     [format "%-28s %s" nearest_neighbour_um [join [lmap source {wires supply pins ports obstructions} {
