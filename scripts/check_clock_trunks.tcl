@@ -274,6 +274,52 @@ proc allowed {kind reach} {
   return [expr {$reach <= ($kind eq "patch" ? $landing_reach : $stack_reach)}]
 }
 
+# Guides of a trunk off its layers
+# Guides below Metal4 count as pin access within one global-routing cell of one of the net's pins, the
+# region where the global route gives the lower layers to reach a pin. For each other layer the farthest
+# reach and the length of guide are kept.
+set stub_reach [um [$block getGCellTileSize]]
+proc guide_strays {net} {
+  global trunk_level trunk_layers stub_reach
+  set tile [[ord::get_db_block] getGCellTileSize]
+  set boxes [pin_boxes $net]
+  set strays [dict create]
+  set trunk_length 0.0
+  set farthest 0.0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set layer_name [$layer getName]
+    set box [$guide getBox]
+    set length [um [expr {max([$box dx], [$box dy])}]]
+    if {[$layer getRoutingLevel] < $trunk_level} {
+      # Both end cells of a guide count, like both ends of a wire.
+      if {[$box dx] >= [$box dy]} {
+        set near_end [pin_distance $boxes [$box xMin] [$box yMin] [expr {[$box xMin] + $tile}] [$box yMax]]
+        set far_end [pin_distance $boxes [expr {[$box xMax] - $tile}] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        set near_end [pin_distance $boxes [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $tile}]]
+        set far_end [pin_distance $boxes [$box xMin] [expr {[$box yMax] - $tile}] [$box xMax] [$box yMax]]
+      }
+      set distance [expr {max($near_end, $far_end)}]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $stub_reach} {
+        dict update strays $layer_name stray {
+          lassign [expr {[info exists stray] ? $stray : {0 0}}] reach total
+          set stray [list [expr {max($reach, $distance)}] [expr {$total + $length}]]
+        }
+      }
+    } elseif {$layer_name ni $trunk_layers} {
+      dict update strays $layer_name stray {
+        lassign [expr {[info exists stray] ? $stray : {0 0}}] reach total
+        set stray [list Inf [expr {$total + $length}]]
+      }
+    } else {
+      set trunk_length [expr {$trunk_length + $length}]
+    }
+  }
+  return [list $strays $trunk_length $farthest]
+}
+
 # Wires or guides
 # A database from before detailed routing has no trunk wires, and its trunks are judged by the global route's
 # guides instead, by the same rules.
@@ -324,9 +370,12 @@ proc display_name {net} {
 # A trunk is spoiled only where it is clean, so that the check must find the planted fault and not one the
 # router left.
 proc clean {net kind} {
-  global all_layers low_layers trunk_layers tech
+  global all_layers low_layers trunk_layers tech guides_only
   if {$kind eq "rule"} {
     return [expr {[$net getNonDefaultRule] ne "NULL"}]
+  }
+  if {$guides_only} {
+    return [expr {[dict size [lindex [guide_strays $net] 0]] == 0}]
   }
   set pins [pin_shapes $net]
   foreach shape [wire_shapes [$net getWire] $all_layers] {
@@ -344,9 +393,9 @@ proc clean {net kind} {
 }
 
 proc pick {kind} {
-  global routed spoiled guides_only
+  global routed spoiled
   foreach net $routed {
-    if {$net ni $spoiled && ($guides_only || [clean $net $kind])} {
+    if {$net ni $spoiled && [clean $net $kind]} {
       lappend spoiled $net
       return $net
     }
@@ -468,60 +517,25 @@ foreach net $trunks {
 }
 
 # Guides of each trunk
-# Guides below Metal4 count as pin access within one global-routing cell of one of the net's pins, the
-# region where the global route gives the lower layers to reach a pin.
 set trunk_length 0.0
 set low_length 0.0
 set farthest_stub 0.0
-set stub_reach [um [$block getGCellTileSize]]
 if {$guides_only} {
   foreach net $trunks {
     set name [display_name $net]
-    set boxes [pin_boxes $net]
-    set strays [dict create]
-    set guides [$net getGuides]
-    if {[llength $guides] == 0} {
+    if {[llength [$net getGuides]] == 0} {
       fault route "$name has no global route"
       continue
     }
-    foreach guide $guides {
-      set layer [$guide getLayer]
-      set layer_name [$layer getName]
-      set box [$guide getBox]
-      set length [um [expr {max([$box dx], [$box dy])}]]
-      if {[$layer getRoutingLevel] < $trunk_level} {
-        # Both end cells of a guide count, like both ends of a wire.
-        set tile [$block getGCellTileSize]
-        if {[$box dx] >= [$box dy]} {
-          set near_end [pin_distance $boxes [$box xMin] [$box yMin] [expr {[$box xMin] + $tile}] [$box yMax]]
-          set far_end [pin_distance $boxes [expr {[$box xMax] - $tile}] [$box yMin] [$box xMax] [$box yMax]]
-        } else {
-          set near_end [pin_distance $boxes [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $tile}]]
-          set far_end [pin_distance $boxes [$box xMin] [expr {[$box yMax] - $tile}] [$box xMax] [$box yMax]]
-        }
-        set distance [expr {max($near_end, $far_end)}]
-        set farthest_stub [expr {max($farthest_stub, $distance)}]
-        if {$distance > $stub_reach} {
-          set low_length [expr {$low_length + $length}]
-          dict update strays $layer_name stray {
-            lassign [expr {[info exists stray] ? $stray : {0 0}}] reach total
-            set stray [list [expr {max($reach, $distance)}] [expr {$total + $length}]]
-          }
-        }
-      } elseif {$layer_name ni $trunk_layers} {
-        dict update strays $layer_name stray {
-          lassign [expr {[info exists stray] ? $stray : {0 0}}] reach total
-          set stray [list Inf [expr {$total + $length}]]
-        }
-      } else {
-        set trunk_length [expr {$trunk_length + $length}]
-      }
-    }
+    lassign [guide_strays $net] strays length farthest
+    set trunk_length [expr {$trunk_length + $length}]
+    set farthest_stub [expr {max($farthest_stub, $farthest)}]
     dict for {layer_name stray} $strays {
       lassign $stray reach total
       if {$reach == Inf} {
         fault layer [format "%s runs on %s (%.1f um of guide)" $name $layer_name $total]
       } else {
+        set low_length [expr {$low_length + $total}]
         fault layer [format "%s runs on %s up to %.2f um from its pins (%.1f um of guide)" $name $layer_name $reach $total]
       }
     }
@@ -530,9 +544,8 @@ if {$guides_only} {
 
 # Wires of each trunk
 # Every shape on Metal4 and Metal5 is kept for the spacing check, and segments there are held to double
-# width.
-# Wires beyond the allowance are told apart in the summary as jogs beside a pin, reaching at most 1 um past
-# it, and runs.
+# width. Wire below Metal4 beyond the allowance is summed up as jogs, reaching at most 1 um past a pin, and
+# runs.
 set jog_reach [ord::microns_to_dbu 1]
 set wire_spread [dict create jogs {0 0.0} runs {0 0.0}]
 set trunk_shapes {}
