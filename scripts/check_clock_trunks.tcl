@@ -207,7 +207,8 @@ proc wire_shapes {wire layers} {
         set y [$shape yMin]
         foreach {layer_name x1 y1 x2 y2} [via_pads $via] {
           if {$layer_name in $layers} {
-            lappend shapes [list $layer_name via [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+            lappend shapes [list $layer_name via [expr {$x + $x1}] [expr {$y + $y1}] \
+              [expr {$x + $x2}] [expr {$y + $y2}]]
           }
         }
       } else {
@@ -573,7 +574,9 @@ if {!$guides_only} {
           set trunk_length [expr {$trunk_length + $length}]
           set width [expr {min($x2 - $x1, $y2 - $y1)}]
           if {$width < 2 * [[$tech findLayer $layer_name] getWidth]} {
-            dict set narrow $layer_name [expr {[dict exists $narrow $layer_name] ? min($width, [dict get $narrow $layer_name]) : $width}]
+            if {![dict exists $narrow $layer_name] || $width < [dict get $narrow $layer_name]} {
+              dict set narrow $layer_name $width
+            }
           }
         }
       } elseif {$layer_name in $low_layers} {
@@ -593,7 +596,8 @@ if {!$guides_only} {
         set farthest_stub [expr {max($farthest_stub, [um $reach])}]
         dict update strays $layer_name stray {
           lassign [expr {[info exists stray] ? $stray : {0 0 0}}] farthest total count
-          set stray [list [expr {max($farthest, [um $reach])}] [expr {$total + ($kind eq "wire" ? $length : 0)}] [incr count]]
+          set stray [list [expr {max($farthest, [um $reach])}] [expr {$total + ($kind eq "wire" ? $length : 0)}] \
+            [incr count]]
         }
       } else {
         dict update strays $layer_name stray {
@@ -607,7 +611,8 @@ if {!$guides_only} {
       if {$farthest == Inf} {
         fault layer [format "%s runs on %s (%.1f um of wire, %d shapes)" $name $layer_name $total $count]
       } else {
-        fault layer [format "%s runs on %s up to %.2f um from its pins (%.1f um of wire, %d shapes)" $name $layer_name $farthest $total $count]
+        fault layer [format "%s runs on %s up to %.2f um from its pins (%.1f um of wire, %d shapes)" \
+          $name $layer_name $farthest $total $count]
       }
     }
     dict for {layer_name narrowest} $narrow {
@@ -618,8 +623,8 @@ if {!$guides_only} {
 
 # Spacing on Metal4 and Metal5
 # Trunk shapes are binned on a 10 um grid, each grown by the double spacing. Every other shape on the two
-# layers (wires, vias and patches of every net, supply wires, pins, obstructions) is then looked up in the
-# bins it covers, and its distance to each trunk shape there is measured corner to corner.
+# layers (wires, vias and patches of every net, supply wires, pins, obstructions, fill) is then looked up
+# in the bins it covers, and its distance to each trunk shape there is measured corner to corner.
 set bin_size [ord::microns_to_dbu 10]
 set required [dict create]
 foreach layer_name $trunk_layers {
@@ -699,11 +704,13 @@ if {!$guides_only} {
           set y [$sbox yMin]
           foreach {layer_name x1 y1 x2 y2} [via_pads $via] {
             if {$layer_name in $trunk_layers} {
-              neighbour supply [display_name $net] $net $layer_name [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+              neighbour supply [display_name $net] $net $layer_name [expr {$x + $x1}] [expr {$y + $y1}] \
+                [expr {$x + $x2}] [expr {$y + $y2}]
             }
           }
         } elseif {[[$sbox getTechLayer] getName] in $trunk_layers} {
-          neighbour supply [display_name $net] $net [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+          neighbour supply [display_name $net] $net [[$sbox getTechLayer] getName] \
+            [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
         }
       }
     }
@@ -714,7 +721,8 @@ if {!$guides_only} {
       foreach box [$bpin getBoxes] {
         set layer_name [[$box getTechLayer] getName]
         if {$layer_name in $trunk_layers} {
-          neighbour ports "port [$bterm getName]" [$bterm getNet] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          neighbour ports "port [$bterm getName]" [$bterm getNet] $layer_name \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         }
       }
     }
@@ -766,8 +774,15 @@ if {!$guides_only} {
       set layer_name [[$box getTechLayer] getName]
       if {$layer_name ni $trunk_layers} continue
       lassign [orient_box $orient [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-      neighbour obstructions "obstruction of [string map {\\ {}} [$inst getName]]" NULL $layer_name [expr {$x1 + $shift_x}] [expr {$y1 + $shift_y}] \
-        [expr {$x2 + $shift_x}] [expr {$y2 + $shift_y}]
+      neighbour obstructions "obstruction of [string map {\\ {}} [$inst getName]]" NULL $layer_name \
+        [expr {$x1 + $shift_x}] [expr {$y1 + $shift_y}] [expr {$x2 + $shift_x}] [expr {$y2 + $shift_y}]
+    }
+  }
+  foreach fill [$block getFills] {
+    set layer_name [[$fill getTechLayer] getName]
+    if {$layer_name in $trunk_layers} {
+      set rect [$fill getRect]
+      neighbour fill "metal fill" NULL $layer_name [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
     }
   }
   foreach obstruction [$block getObstructions] {
@@ -812,7 +827,7 @@ if {$guides_only} {
     }] \
     [format "%-28s %.2f" farthest_low_shape_um $farthest_stub] \
     [format "%-28s %d" neighbour_shapes $neighbour_shapes] \
-    [format "%-28s %s" nearest_neighbour_um [join [lmap source {wires supply pins ports obstructions} {
+    [format "%-28s %s" nearest_neighbour_um [join [lmap source {wires supply pins ports obstructions fill} {
       if {[dict exists $nearest $source]} {
         format "%s:%.2f" $source [um [expr {round([dict get $nearest $source])}]]
       } else {
