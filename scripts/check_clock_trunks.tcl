@@ -8,8 +8,8 @@
 # inside the pin grown by 0.58 um. A single-cut pad is 0.29 um long (0.19 um cut, 0.05 um end enclosure)
 # and the detailed router puts the cut centre on the pin, so a stack reaches 0.145 um past it. The router
 # lengthens a pad on Metal2 or Metal3 with a patch to the minimum area of 0.144 um2, 0.72 um at 0.20 um
-# width, which reaches 0.72 - 0.145 = 0.575 um past the pin. A jog of one track on Metal2 or Metal3 reaches
-# 0.18 um or more and fails.
+# width, which reaches 0.72 - 0.145 = 0.575 um past the pin. A wire that leaves the pin on Metal2 or Metal3,
+# even by one track, reaches farther and fails.
 # Before detailed routing the global route's guides are judged instead, by the layer and rule checks only.
 set block_name $::env(BLOCK)
 set build_dir $::env(BUILD_DIR)
