@@ -1,17 +1,17 @@
 name,figure,value
-vfe_slice,bench_cycles_per_vector,8
-vfe_slice,cell_area_um2,589197
-vfe_slice,core_area_um2,905770
-vfe_slice,die_area_um2,946997
+vfe_slice,bench_cycles_per_vector,16
+vfe_slice,cell_area_um2,396905
+vfe_slice,core_area_um2,613323
+vfe_slice,die_area_um2,647333
 vfe_slice,excepted_endpoints,0
 vfe_slice,exceptions,4
-vfe_slice,hold_slack_ns,0.056971
+vfe_slice,hold_slack_ns,0.059712
 vfe_slice,period_ns,8.68
-vfe_slice,power_mw,33.7088
-vfe_slice,setup_slack_ns,-0.412498
-vfe_slice,synth_cells,40221
-vfe_slice,timed_endpoints,15344
-vfe_slice,wire_length_um,1.40298e+06
+vfe_slice,power_mw,23.8478
+vfe_slice,setup_slack_ns,0.59279
+vfe_slice,synth_cells,19703
+vfe_slice,timed_endpoints,11776
+vfe_slice,wire_length_um,934199
 vfe_top,bench_cycles_per_vector,8
 vfe_top,cell_area_um2,426007
 vfe_top,core_area_um2,9.58551e+06

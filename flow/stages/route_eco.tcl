@@ -53,8 +53,10 @@ read_corner_parasitics $build_dir/5_2_route.spef
 lassign [eco_violations] setup hold electrical
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   utl::info FLW 805 "The routed database needs no ECO."
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
-  file copy -force $build_dir/5_2_route.spef $build_dir/5_3_eco.spef
+  foreach extension {odb spef} {
+    file copy -force $build_dir/5_2_route.$extension $build_dir/5_3_eco.$extension
+    file mtime $build_dir/5_3_eco.$extension [clock seconds]
+  }
   write_stage_report 5_3_eco
   exit
 }
