@@ -97,13 +97,13 @@ def stacked(size):
 
 def quad_column(size, x, strips):
     # Two rows of two slices, the north row mirrored so that every lane pin faces the crossbar strip,
-    # and the order RAMs under the south row at its west and east ends
+    # and the order RAMs side by side under the south row at its west end
     ram_w, ram_h = size[RAM]
     slice_w, slice_h = size[SLICE]
     crossbar, south, north = strips
     slice_channel = 39.84
     width = 2 * slice_w + slice_channel
-    macros = [(x, 0.0, ram_w, ram_h), (x + width - ram_w, 0.0, ram_w, ram_h)]
+    macros = [(x, 0.0, ram_w, ram_h), (x + ram_w + 2 * HALO, 0.0, ram_w, ram_h)]
     blockages = []
     south_y = up(ram_h + south, ROW)
     for y in (south_y, south_y + slice_h + crossbar):
@@ -147,13 +147,18 @@ def quad_outline(size, stacks_west, spine, strips):
     return width, height, macros, blockages
 
 
-def quad(size):
-    # Built: spines of 61.44 um and strips of 105.84 um for the wires that cross the slices
+def quad_first(size):
+    # First build: spines of 61.44 um and strips of 105.84 um
     return quad_outline(size, 1, 61.44, (105.84, 105.84, 105.84))
 
 
+def quad(size):
+    # Second build: the crossbar strip and the spines widened for the wires that cross the slices
+    return quad_outline(size, 1, 101.76, (200.34, 105.84, 128.52))
+
+
 def quad_least(size):
-    # The same with spines of halos only and strips that end where the bank stacks end
+    # Spines of halos only and strips that end where the bank stacks end
     return quad_outline(size, 1, 2 * HALO + 0.16, (75.60, 124.74, 90.72))
 
 
@@ -193,8 +198,8 @@ def main():
     }
 
     print("%-11s %20s %8s %7s %14s %12s" % ("outline", "die_um", "mm2", "aspect", "free_rows_um2", "utilization"))
-    arrangements = (("stacked", stacked), ("quad", quad), ("quad_least", quad_least), ("quad_west", quad_west),
-                    ("quad_r90", quad_r90))
+    arrangements = (("stacked", stacked), ("quad_first", quad_first), ("quad", quad), ("quad_least", quad_least),
+                    ("quad_west", quad_west), ("quad_r90", quad_r90))
     for name, arrangement in arrangements:
         core_w, core_h, macros, blockages = arrangement(size)
         die_w, die_h = core_w + 2 * MARGIN_X, core_h + 2 * MARGIN_Y

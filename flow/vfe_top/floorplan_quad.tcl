@@ -32,20 +32,23 @@ lassign [size_of vfe_slice] slice_width slice_height
 # Strips, channels and spines (um)
 # Heights and widths are the clear space between macro edges, halos included. The slices' lane pins all
 # face the crossbar strip between the two slice rows. Every wire that crosses the block from west to east
-# passes the slices in one of three strips: the crossbar strip (row data of both bank stacks, 200 wires,
-# and the B-mode pass-through, 128), the north strip (the fill data to both stacks, 200, and the north
-# slices' configuration) and the south strip (the configuration bus and the result buses to the collector,
-# with Metal5 over the order RAMs below it). Each is cut to about 60% of its Metal3 and Metal5 tracks.
-# A bank pair faces a channel as wide as C1 and C2 of the stacked floorplan, and the spines between the
-# stacks and the slices leave 40 um of rows, so that each stretch meets a VDD and a VSS strap.
+# passes the slices in one of three strips, and every wire from north to south in a spine or the slice
+# channel. With strips of 105.84 um and spines of 61.44 um the global route still overflowed by 38,598
+# after 12 rounds, most of it over the slices: the crossbar strip took the fill writer's data to both
+# stacks (200 wires), the row data (200) and the B-mode pass-through (128), and the spines took the north
+# slices' results and configuration besides the write and row data of the pairs. The pass-through now
+# crosses in the north strip, and the crossbar strip and the spines are widened to about 70% of their
+# Metal3 and Metal5, or Metal2 and Metal4, tracks.
+# A bank pair faces a channel as wide as C1 and C2 of the stacked floorplan. The spines keep at least
+# 40 um of rows, so that each stretch meets a VDD and a VSS strap.
 set halo 10.0
 set margin 10.08
 set pair_channel 52.92
 set pair_backs 22.68
-set spine 61.44
+set spine 101.76
 set slice_channel 39.84
-set crossbar_strip 105.84
-set north_strip 105.84
+set crossbar_strip 200.34
+set north_strip 128.52
 set south_strip 105.84
 
 # End strips
@@ -130,10 +133,13 @@ foreach slice [instances_of vfe_slice] {
   place_macro -macro_name [$slice getName] -location [list $x $slice_y([expr {$index / 2}])] -orientation $orientation
 }
 
-# Order RAMs under the south slices at the west and east ends, pins north toward the collector
-# The vector output and its pins sit in the gap between them.
+# Order RAMs under the south slices at the west end, pins north toward the collector
+# The two stand only their halos apart. The vector output, the AHB registers and the status counters gather
+# east of them, where the gap, the east spine and the east stack's foot join: with a RAM at each end the
+# counters spread over 1.5 mm of the south strip between the vector pins and the AHB pins, and the 32-bit
+# tile count missed setup by 1.07 ns at placement.
 set ram_x(0) [expr {$core_x + $quad_x}]
-set ram_x(1) [expr {$core_x + [snap [expr {$quad_x + $quad_width - $ram_width}] 0.48]}]
+set ram_x(1) [expr {$core_x + [snap_up [expr {$quad_x + $ram_width + 2 * $halo}] 0.48]}]
 foreach ram [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] {
   if {![regexp {order\D*(\d+)} [$ram getName] -> index]} {
     utl::error FLW 303 "Order RAM [$ram getName] names no index."
@@ -152,9 +158,8 @@ foreach row {0 1} {
 }
 
 # Pins
-# Fill pins sit over the slices on the north strip, where the fill writer spreads to both stacks. The core
-# clock and reset enter on the west edge at the crossbar strip, and the B-mode buses on either side of them,
-# since the pass-through crosses the slices in that strip.
+# Fill pins sit over the slices on the north strip. The core clock and reset enter on the west edge at the
+# crossbar strip, and the B-mode buses at the height of the north strip, where the pass-through crosses.
 set quad_west [expr {$core_x + $quad_x}]
 set quad_east [expr {$quad_west + $quad_width}]
 set fill_pins [concat [bus fill_data 95] fill_valid fill_last fill_ready [bus fill_data 191 96]]
@@ -162,21 +167,21 @@ spread_pins $fill_pins north [expr {$quad_west + 40}] [expr {$quad_east - 40}] M
 
 set spine_y [expr {$slice_y(0) + $slice_height + $crossbar_strip / 2.0}]
 spread_pins {clk_core rst_core_n} west [expr {$spine_y - 5}] [expr {$spine_y + 5}] Metal3
-spread_pins [bus bmode_in 63] west [expr {$spine_y - 320}] [expr {$spine_y - 20}] Metal3
-spread_pins [bus bmode_in 127 64] west [expr {$spine_y + 20}] [expr {$spine_y + 320}] Metal3
-spread_pins [bus bmode_out 63] east [expr {$spine_y - 320}] [expr {$spine_y - 20}] Metal3
-spread_pins [bus bmode_out 127 64] east [expr {$spine_y + 20}] [expr {$spine_y + 320}] Metal3
+set core_north [expr {$core_y + $core_height}]
+spread_pins [bus bmode_in 127] west [expr {$core_north - 300}] [expr {$core_north - 10}] Metal3
+spread_pins [bus bmode_out 127] east [expr {$core_north - 300}] [expr {$core_north - 10}] Metal3
 
 # South pins
-# The vector pins stand in the gap between the order RAMs, the scan pins under the west stack and the AHB
-# pins under the east stack, whose foot keeps rows above them.
+# The vector pins stand east of the order RAMs with the AHB pins next to them, under the east spine and the
+# east stack's foot, and the scan pins under the west stack's foot.
 set vec_pins [concat [bus vec_data 63] vec_valid vec_last vec_ready]
 set ahb_pins [concat ahb_hsel [bus ahb_haddr 11] [bus ahb_htrans 1] ahb_hwrite [bus ahb_hsize 2] [bus ahb_hwdata 31] \
   ahb_hready [bus ahb_hrdata 31] ahb_hreadyout ahb_hresp rst_ahb_n clk_ahb]
 set test_pins [concat scan_en test_mode [bus scan_in 11] [bus scan_out 11]]
-spread_pins $vec_pins south [expr {$ram_x(0) + $ram_width + 20}] [expr {$ram_x(1) - 20}] Metal4
+set east_ram [expr {$ram_x(1) + $ram_width}]
+spread_pins $vec_pins south [expr {$east_ram + 20}] [expr {$east_ram + 220}] Metal4
+spread_pins $ahb_pins south [expr {$east_ram + 240}] [expr {$east_ram + 560}] Metal4
 spread_pins $test_pins south [expr {$core_x + $west_stack_x + 40}] [expr {$quad_west - 40}] Metal4
-spread_pins $ahb_pins south [expr {$quad_east + 40}] [expr {$core_x + $east_stack_x + $bank_width - 40}] Metal4
 
 # Power grid
 # As in the stacked floorplan: TopMetal2 runs east-west over the whole die and is fed at its west and east
