@@ -30,3 +30,5 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 23_solver_select_registers,2026-12-21,c6e376f,vfe_slice,5_1_grt,0.003,0.000,0.05,0,,400719,solver selects and gate enables from registers with low-bit copies under the fan-out limit; coherence sum registered; no nested gates (register latency 1.77 to 2.32 ns); 8d77340 gave -0.007 on 3 endpoints; 4 slew pins at 1.23 ns on side-select copies
 24_one_lane_both_levels,2026-12-21,7bc53a7,vfe_slice,5_1_grt,0.000,0.000,0.051,0,,396900,RTL c6e376f; outline frozen again at 804.00 x 805.14 (core 783.84 x 782.46) from 356277 um2 placed at 58.1%; +0.299 placed; +0.044 after the tree; +0.023 worst slack at global route; no slew pin; 361 of 361 trunks on Metal4 and Metal5 in the guides; views from 5_1_grt
 24_one_lane_both_levels,2026-12-21,8d0a603,vfe_top,5_1_grt,-0.384,-0.993,-0.03,0,,397970,run-21 floorplan scripts on the one-lane slice views and netlist; die 3429.60 x 2196.18 (1.56:1); own logic 19.3% of free rows; +0.009 placed; -0.370 after the tree; 3 endpoints at global route (u_cfg.tiles_count[31:29]); 7 slew pins (bank A_DIN 1.17 ns; order RAM A_CLK 1.09 ns); 16 of 236 trunks off Metal4 and Metal5 in the guides; drop estimate after the tree VDD 1.83% VSS 2.10% with run 21's slice power
+25_top_outline_study,2026-12-21,1f28d2f,vfe_top,4_cts,-1.343,-10.648,,38598,,411201,quad arrangement (slices two by two with the north row MX; banks of C1 stacked west and of C2 east); die 3240.48 x 2090.34 (6.77 mm2; 1.55:1); own logic 36.4% of 962175 um2 free rows; -1.065 placed on u_cfg.tiles_count spread over 1.5 mm; crossbar +0.25 and bank read +0.21 placed; global route stopped after 19 extra rounds; overflow from a congestion-allowed route of 12 rounds (22103 over the slices; 2992 in the crossbar strip)
+25_top_outline_study,2026-12-21,ea10ece,vfe_top,4_cts,-0.228,-0.540,-0.06,1473,,400516,quad with the order RAMs together at the west end; B-mode in the north strip; crossbar strip 200.34 and spines 101.76; die 3316.32 x 2207.52 (7.32 mm2; 1.50:1); own logic 23.2% of 1505301 um2 free rows; +0.029 placed; 73 bmode_out slew pins placed; hold after the tree; global route stopped after 21 extra rounds; overflow from a congestion-allowed route of 12 rounds (415 in the north strip; 654 over slice 3)
