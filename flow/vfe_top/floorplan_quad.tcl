@@ -33,12 +33,13 @@ lassign [size_of vfe_slice] slice_width slice_height
 # Heights and widths are the clear space between macro edges, halos included. The slices' lane pins all
 # face the crossbar strip between the two slice rows. Every wire that crosses the block from west to east
 # passes the slices in one of three strips, and every wire from north to south in a spine or the slice
-# channel. With strips of 105.84 um and spines of 61.44 um the global route still overflowed by 38,598
+# channel. With strips of 105.84 um and spines of 61.44 um the global route overflowed by 38,598
 # after 12 rounds, most of it over the slices: the crossbar strip took the fill writer's data to both
 # stacks (200 wires), the row data (200) and the B-mode pass-through (128), and the spines took the north
 # slices' results and configuration besides the write and row data of the pairs. The pass-through now
 # crosses in the north strip, and the crossbar strip and the spines are widened to about 70% of their
-# Metal3 and Metal5, or Metal2 and Metal4, tracks.
+# Metal3 and Metal5, or Metal2 and Metal4, tracks. At these sizes 1,473 remained after 12 rounds, 415 of it
+# in the north strip, which would need about 60 um more (run 25).
 # A bank pair faces a channel as wide as C1 and C2 of the stacked floorplan. The spines keep at least
 # 40 um of rows, so that each stretch meets a VDD and a VSS strap.
 set halo 10.0
