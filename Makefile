@@ -65,18 +65,11 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	  $(YOSYS) -q -l $(BUILD)/$*/logs/1_synth.log -c flow/synth.tcl
 
 # Floorplan
-# The top is stacked unless TOP_ARRANGEMENT names another floorplan (quad: flow/vfe_top/floorplan_quad.tcl),
-# which the stage then takes through flow/vfe_top/arrangement.tcl. Both files join the stamp.
-TOP_ARRANGEMENT ?= stacked
-arrangement_files = $(if $(and $(filter vfe_top,$(1)),$(filter-out stacked,$(TOP_ARRANGEMENT))),\
-  flow/vfe_top/arrangement.tcl flow/vfe_top/floorplan_$(TOP_ARRANGEMENT).tcl)
-
-$(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/1_synth.v flow/stages/floorplan.tcl flow/%/floorplan.tcl $(session_inputs) \
-    $$(call arrangement_files,$$*) FORCE
+$(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/1_synth.v flow/stages/floorplan.tcl flow/%/floorplan.tcl $(session_inputs) FORCE
 	$(call stamp)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
-	$(call openroad,2_floorplan,TOP_ARRANGEMENT=$(TOP_ARRANGEMENT)) $(or $(firstword $(call arrangement_files,$*)),flow/stages/floorplan.tcl)
+	$(call openroad,2_floorplan) flow/stages/floorplan.tcl
 
 # Placement
 $(BUILD)/%/3_1_global_place.inputs: $(BUILD)/%/2_floorplan.odb flow/stages/global_place.tcl $(session_inputs) FORCE

@@ -85,12 +85,12 @@ slices. Neither was built.
 Quad floorplan
 --------------
 
-``flow/vfe_top/floorplan_quad.tcl`` holds the arrangement and is chosen with
-``TOP_ARRANGEMENT=quad``. ``flow/vfe_top/arrangement.tcl`` runs the usual floorplan stage with it,
-because the stage script and the stacked floorplan are hashed by the stamps of both levels and stay
-as they are. The grid, the pins and the macros are found by query as in the stacked script, and
-without the variable the flow builds the stacked top as before. Both builds ran on the slice views
-of run 24 from the global route.
+The arrangement was written as ``flow/vfe_top/floorplan_quad.tcl``, chosen with
+``TOP_ARRANGEMENT=quad`` and run through ``flow/vfe_top/arrangement.tcl``, so that the stage script
+and the stacked floorplan, which the stamps of both levels hash, stayed as they were. The grid, the
+pins and the macros are found by query as in the stacked script. Both builds ran on the slice views
+of run 24 from the global route, with the scripts of commit ea10ece. The quad did not route, so
+those files were taken out of the flow after the study, and that commit keeps them.
 
 .. code-block:: text
 
@@ -253,7 +253,7 @@ points.
 
 The goal would need slices that let the top's wires through, for example TopMetal1 tracks kept free
 over the slice for the crossing buses, or a specification that counts the wire-only strips in the
-outline. The quad is kept in the flow as ``TOP_ARRANGEMENT=quad`` for that case.
+outline.
 
 Not done
 --------
