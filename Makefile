@@ -114,6 +114,7 @@ top_view_session = mkdir -p $(BUILD)/vfe_top/logs $(BUILD)/vfe_top/views && \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(BUILD)/vfe_top/logs/view_$(1).log flow/stages/views.tcl
 
 $(BUILD)/vfe_top/views/views.inputs: $(BUILD)/vfe_top/6_final.odb flow/stages/views.tcl flow/stages/common.tcl \
+    flow/stages/parasitics.tcl \
     flow/vfe_top/setup.tcl $(wildcard $(CONSTRAINTS)/vfe_top/*.sdc) $(slice_views) FORCE
 	$(call stamp,$(BUILD)/vfe_top/6_final.spef)
 

@@ -34,8 +34,8 @@ and runs their checks.
      - ``vfe_top.v``, ``vfe_slice.v``
      - the routed netlists of both levels, scan chains stitched, fill cells removed
    * - parasitics
-     - ``vfe_top.spef``, ``vfe_slice.spef``
-     - one extraction of each routed level
+     - ``vfe_top_<corner>.spef``, ``vfe_slice_<corner>.spef``
+     - one extraction of each routed level, scaled for each corner
    * - constraints
      - ``vfe_top_func.sdc``, ``vfe_top_shift.sdc``
      - the block's constraints with the mean clock arrivals written out
@@ -48,11 +48,10 @@ scaled by 1.08 for 15 years of operation), ``typ_1p20V_25C`` and ``fast_1p32V_m4
 aged libraries are not part of the kit. ``make longlife`` writes them from the kit's slow libraries
 of the cells and both SRAMs, and the chip must time the block's netlist with the same files.
 
-The platform's extraction rules hold one nominal corner, so one extraction of each level serves all
-three corners, and the header of each SPEF says so. Note that sign-off reads wire capacitance 12%
-above these rules at the slow corner and 12% below at the fast one. The timing models are written
-from the nominal SPEF, so at the slow corner their wire delays are somewhat optimistic against
-sign-off, and at the fast corner somewhat pessimistic.
+The platform's extraction rules hold one nominal corner. Sign-off reads wire capacitance 12% above
+them at the slow corner and 12% below at the fast one, so each level is extracted once and written
+out for each corner with its capacitance unit scaled by 1.12, 1 or 0.88, as the header of each SPEF
+says. The timing models are written from the same per-corner SPEF.
 
 Pins
 ----
@@ -397,9 +396,6 @@ The design is not signed off, and the following were open at the last build (run
    * - output hold in the timing models
      - optimistic, see Timing model
      - model check
-   * - wire capacitance in the timing models
-     - nominal, not sign-off's 1.12 and 0.88
-     - see Views
 
 Sources of the figures
 ----------------------

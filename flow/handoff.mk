@@ -57,9 +57,9 @@ $(HANDOFF_DIR)/vfe_slice_%.lib: $(BUILD)/vfe_slice/views/vfe_slice_%.lib
 
 # Each model against the routed top's own timing at its corner, port by port
 model_check = $(PYTHON) scripts/check_timing_model.py --model $(1) --corner $(2) --netlist $(ROUTED)/vfe_top/6_final.v \
-  --spef $(HANDOFF_DIR)/vfe_top.spef --slice-views $(HANDOFF_DIR) --longlife $(LONGLIFE) --work $(3)
+  --spef $(HANDOFF_DIR)/vfe_top_$(2).spef --slice-views $(HANDOFF_DIR) --longlife $(LONGLIFE) --work $(3)
 
-$(HANDOFF_CHECKS)/timing_model_%.ok: $(HANDOFF_DIR)/vfe_top_%.lib $(HANDOFF_DIR)/vfe_top.spef $(slice_handoff) \
+$(HANDOFF_CHECKS)/timing_model_%.ok: $(HANDOFF_DIR)/vfe_top_%.lib $(HANDOFF_DIR)/vfe_top_%.spef $(slice_handoff) \
     $(ROUTED)/vfe_top/6_final.v scripts/check_timing_model.py scripts/timing_model_ports.tcl
 	@mkdir -p $(@D)
 	$(call model_check,$<,$*,$(HANDOFF_CHECKS)/timing_model_$*) > $(HANDOFF_CHECKS)/timing_model_$*.txt || \
@@ -68,7 +68,7 @@ $(HANDOFF_CHECKS)/timing_model_%.ok: $(HANDOFF_DIR)/vfe_top_%.lib $(HANDOFF_DIR)
 	touch $@
 
 # The aged slow model against the fast corner's timing must fail on the arcs that differ.
-check-timing-model-fault: $(HANDOFF_DIR)/vfe_top_slow_1p08V_125C_aged.lib $(HANDOFF_DIR)/vfe_top.spef $(slice_handoff) \
+check-timing-model-fault: $(HANDOFF_DIR)/vfe_top_slow_1p08V_125C_aged.lib $(HANDOFF_DIR)/vfe_top_fast_1p32V_m40C.spef $(slice_handoff) \
     $(ROUTED)/vfe_top/6_final.v scripts/check_timing_model.py scripts/timing_model_ports.tcl
 	@mkdir -p $(HANDOFF_FAULTS)
 	@if $(call model_check,$<,fast_1p32V_m40C,$(HANDOFF_FAULTS)/timing_model) > $(HANDOFF_FAULTS)/timing_model.txt; then \
@@ -79,15 +79,17 @@ check-timing-model-fault: $(HANDOFF_DIR)/vfe_top_slow_1p08V_125C_aged.lib $(HAND
 	@echo "check_timing_model caught the model of the wrong corner"
 
 # Netlists and parasitics
-# The platform's extraction rules hold one nominal corner, so one extraction serves every corner, and the header
-# of each copy says so.
-
-$(HANDOFF_DIR)/%.spef: $(ROUTED)/%/6_final.spef
-	@mkdir -p $(@D)
-	{ echo "// $* parasitics, copied by flow/handoff.mk from $*/6_final.spef."; \
-	  echo "// Extracted once with the platform's OpenRCX rules, which hold a single nominal corner, so this one file"; \
-	  echo "// serves $(VIEW_CORNERS) alike."; \
-	  cat $<; } > $@
+# The platform's extraction rules are nominal. The final stage writes a copy for each corner with the
+# capacitance that sign-off reads there (1.12 times at the slow corner, 0.88 times at the fast one), and the
+# header of each hand-off copy says so.
+define corner_spef
+$(HANDOFF_DIR)/%_$(1).spef: $(ROUTED)/%/6_final.spef
+	@mkdir -p $$(@D)
+	{ echo "// $$* parasitics at $(1), copied by flow/handoff.mk from $$*/6_final_$(1).spef."; \
+	  echo "// One extraction with the platform's OpenRCX rules, its capacitance unit scaled for this corner."; \
+	  cat $(ROUTED)/$$*/6_final_$(1).spef; } > $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_spef,$(corner))))
 
 $(HANDOFF_DIR)/%.v: $(ROUTED)/%/6_final.v
 	@mkdir -p $(@D)
@@ -146,7 +148,8 @@ $(HANDOFF_CHECKS)/longlife.ok: $(aged_libs) scripts/check_longlife.py scripts/lo
 
 # Hand-off
 handoff_views := $(HANDOFF_DIR)/vfe_top.lef $(handoff_libs) $(slice_handoff) \
-  $(foreach level,vfe_top vfe_slice,$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).spef) \
+  $(foreach level,vfe_top vfe_slice,$(HANDOFF_DIR)/$(level).v \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef)) \
   $(HANDOFF_DIR)/vfe_top_func.sdc $(HANDOFF_DIR)/vfe_top_shift.sdc
 handoff_checks := $(addprefix $(HANDOFF_CHECKS)/,abstract.ok longlife.ok sdc_func.ok sdc_shift.ok \
   $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner).ok))
