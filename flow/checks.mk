@@ -4,7 +4,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 CHECKS_DIR := $(BUILD)/checks
 ir_reports := $(SIGNOFF_DIR)/vfe_slice/report.json $(SIGNOFF_DIR)/vfe_top/report.json
 flat_corners := slow_1p08V_125C_aged fast_1p32V_m40C
-.PHONY: ir-total ir-total-fault flat-timing flat-timing-fault ir-estimate-top
+.PHONY: ir-total ir-total-fault flat-timing flat-timing-fault ir-estimate-top check-rail-vias-top check-rail-vias-fault-top
 
 # Floorplan targets on the routed block
 # The report stays on failure, and the .ok stamp marks a pass.
@@ -88,6 +88,37 @@ $(BUILD)/vfe_top/reports/$(IR_STAGE)_drop.ok: $(BUILD)/vfe_top/$(IR_STAGE).odb f
 	$(call top_session,drop_estimate) flow/vfe_top/drop_estimate.tcl
 	touch $@
 
+# Vias on the top's Metal1 rails
+# Each rail segment of the floorplan's grid must meet a via at least every 45 um (the strap pitch of one net is
+# 37.8 um). The report stays on failure, and the .ok stamp marks a pass.
+$(BUILD)/vfe_top/reports/check_rail_vias.ok: $(BUILD)/vfe_top/2_floorplan.odb scripts/check_rail_vias.tcl
+	mkdir -p $(BUILD)/vfe_top/logs
+	env BLOCK=vfe_top BUILD_DIR=$(BUILD)/vfe_top $(OPENROAD) -no_init -no_splash -threads 1 -exit \
+	  -log $(BUILD)/vfe_top/logs/check_rail_vias.log scripts/check_rail_vias.tcl
+	touch $@
+
+# The grid of run 21, rebuilt on a copy with the macro grids' 10 um halo north and south, must fail on the rails
+# beside the slices and the order RAMs, or the check itself is broken.
+rail_fault_dir := $(BUILD)/vfe_top_rail_fault
+$(rail_fault_dir)/2_floorplan.odb: $(BUILD)/vfe_top/1_synth.v flow/stages/floorplan.tcl flow/vfe_top/floorplan.tcl \
+    flow/stages/common.tcl flow/vfe_top/setup.tcl $(slice_views)
+	mkdir -p $(rail_fault_dir)/logs
+	cp $(BUILD)/vfe_top/1_synth.v $(rail_fault_dir)/1_synth.v
+	env BLOCK=vfe_top BUILD_DIR=$(rail_fault_dir) FLOW_DIR=flow NUM_THREADS=$(NUM_THREADS) LONGLIFE_DIR=$(LONGLIFE) \
+	  SDC_FILE=$(CONSTRAINTS)/vfe_top/func.sdc GRID_HALO_NS=10.0 $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) \
+	  -exit -log $(rail_fault_dir)/logs/2_floorplan.log flow/stages/floorplan.tcl > /dev/null
+
+check-rail-vias-fault-top: $(rail_fault_dir)/2_floorplan.odb scripts/check_rail_vias.tcl
+	@if env BLOCK=vfe_top BUILD_DIR=$(rail_fault_dir) REPORT=check_rail_vias_faults.txt $(OPENROAD) -no_init -no_splash \
+	    -threads 1 -exit -log $(rail_fault_dir)/logs/check_rail_vias.log scripts/check_rail_vias.tcl > /dev/null; then \
+	  echo "check_rail_vias passed the grid with the 10 um grid halo"; exit 1; \
+	fi
+	@report=$(rail_fault_dir)/reports/check_rail_vias_faults.txt; \
+	grep -E "^FAIL (VDD|VSS) rail .* largest via-free stretch ([0-9]{3,}|[5-9][0-9])\." $$report || \
+	  { echo "check_rail_vias failed the 10 um grid halo for another reason"; cat $$report; exit 1; }
+	@echo "check_rail_vias caught the rails without vias of the 10 um grid halo"
+
 # Short names
 check-final-%: $(BUILD)/vfe_%/reports/check_floorplan_6_final.ok ;
 ir-estimate-top: $(BUILD)/vfe_top/reports/$(IR_STAGE)_drop.ok ;
+check-rail-vias-top: $(BUILD)/vfe_top/reports/check_rail_vias.ok ;

@@ -193,13 +193,21 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -spacing 10.68 -pitch 45.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
+# Grid halo
+# The core grid stops this far from every macro: 10 um east and west, where the rows end at the placement halo,
+# and 7.5 um north and south. With 10 um there too, pdngen dropped the rail via next to every macro, because its
+# TopVia1 came within TopMetal1 spacing of the halo's edge, and the outer rails of the crossbar and south strips
+# kept 5 vias over 4.09 mm (3.92% of drop on VDD, run 21). At 7.5 um every rail keeps a via at each strap.
+# GRID_HALO_NS only serves the planted fault of make check-rail-vias-fault-top, which rebuilds the grid of run 21.
+set grid_halo_ns [expr {[info exists ::env(GRID_HALO_NS)] ? $::env(GRID_HALO_NS) : 7.5}]
+set grid_halo [list $halo $grid_halo_ns $halo $grid_halo_ns]
 define_pdn_grid -macro -name sram -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
-  -halo $halo -grid_over_boundary
+  -halo $grid_halo -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 30.0 -offset 8.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-define_pdn_grid -macro -name slice -cells vfe_slice -halo $halo -grid_over_boundary
+define_pdn_grid -macro -name slice -cells vfe_slice -halo $grid_halo -grid_over_boundary
 add_pdn_connect -grid slice -layers {TopMetal1 TopMetal2}
 pdngen
 
