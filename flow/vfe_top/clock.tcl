@@ -60,6 +60,69 @@ proc local_median {registers x y radius} {
   return [median $near]
 }
 
+# Useful skew at the status counters
+# The top bytes of the 32-bit status counters u_cfg.tiles_count and u_cfg.parity_count end a ripple carry of
+# fourteen gates that the placement spreads over 600 um of the south strip, under the slices' buses. It takes
+# 7.3 ns at placement and 8.4 ns on the global route's parasitics, and missed by 0.38 ns there (run 24), while
+# launch and capture are clocked within 0.02 ns of each other once the common path is credited. Those bits
+# launch only into their own carry and the AHB snapshot, with more than 2.5 ns to spare, so their clock is taken
+# late_skew later than their leaf, by a chain of 4x buffers beside them.
+set ::late_register_pattern {^u_cfg\.(tiles|parity)_count\[(\d+)\]_reg$}
+set ::late_register_lsb 24
+set ::late_skew 0.6
+
+proc skew_late_registers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  estimate_parasitics -placement
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp $::late_register_pattern [string map {\\ {}} [$inst getName]] -> kind bit]} continue
+    if {$bit < $::late_register_lsb} continue
+    set clock [$inst findITerm CLK]
+    dict lappend groups [[$clock getNet] getName] $clock
+  }
+  set report [open $::report_dir/4_cts_taps.txt a]
+  puts $report "\n[format "%-60s %8s %8s %8s %6s" "late registers on" registers before after stages]"
+  set count 0
+  dict for {net_name pins} $groups {
+    set first "[[[lindex $pins 0] getInst] getName]/CLK"
+    set before [arrival $first]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set x [expr {$x + [[$pin getBBox] xMin]}]
+      set y [expr {$y + [[$pin getBBox] yMin]}]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set input [$block findNet $net_name]
+    set stages 0
+    set after $before
+    while {$after < $before + $::late_skew && $stages < 8} {
+      set cell [odb::dbInst_create $block $master "clkbuf_late_${count}_$stages"]
+      set net [odb::dbNet_create $block "clk_core_late_${count}_$stages"]
+      $net setSigType CLOCK
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $input
+      [$cell findITerm X] connect $net
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      set input $net
+      incr stages
+      estimate_parasitics -placement
+      set after [arrival $first]
+    }
+    puts $report [format "%-60s %8d %8.3f %8.3f %6d" $net_name [llength $pins] $before $after $stages]
+    incr count
+  }
+  close $report
+  utl::info FLW 514 "[dict size $groups] groups of late registers clocked about $::late_skew ns after their leaves."
+}
+
 proc tap_clock_sinks {} {
   set block [ord::get_db_block]
   set buffer [[ord::get_db] findMaster sg13g2_buf_16]
@@ -190,4 +253,5 @@ proc tap_clock_sinks {} {
   }
   close $report
   utl::info FLW 512 "$count SRAM clock pins and clock gates tapped from the tree, see $::report_dir/4_cts_taps.txt."
+  skew_late_registers
 }
