@@ -30,3 +30,5 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 23_solver_select_registers,2026-12-21,c6e376f,vfe_slice,5_1_grt,0.003,0.000,0.05,0,,400719,solver selects and gate enables from registers with low-bit copies under the fan-out limit; coherence sum registered; no nested gates (register latency 1.77 to 2.32 ns); 8d77340 gave -0.007 on 3 endpoints; 4 slew pins at 1.23 ns on side-select copies
 24_one_lane_both_levels,2026-12-21,7bc53a7,vfe_slice,5_1_grt,0.000,0.000,0.051,0,,396900,RTL c6e376f; outline frozen again at 804.00 x 805.14 (core 783.84 x 782.46) from 356277 um2 placed at 58.1%; +0.299 placed; +0.044 after the tree; +0.023 worst slack at global route; no slew pin; 361 of 361 trunks on Metal4 and Metal5 in the guides; views from 5_1_grt
 24_one_lane_both_levels,2026-12-21,8d0a603,vfe_top,5_1_grt,-0.384,-0.993,-0.03,0,,397970,run-21 floorplan scripts on the one-lane slice views and netlist; die 3429.60 x 2196.18 (1.56:1); own logic 19.3% of free rows; +0.009 placed; -0.370 after the tree; 3 endpoints at global route (u_cfg.tiles_count[31:29]); 7 slew pins (bank A_DIN 1.17 ns; order RAM A_CLK 1.09 ns); 16 of 236 trunks off Metal4 and Metal5 in the guides; drop estimate after the tree VDD 1.83% VSS 2.10% with run 21's slice power
+25_top_closure_at_global_route,2026-12-21,eadfc73,vfe_top,5_1_grt,-0.379,-0.977,-0.039,0,,397047,build A: macro grids 7.5 um off the macros north and south; placement and tree as run 24; drop estimate after the tree VDD 0.275% VSS 0.264% (run 24: 1.83% 2.10%); make check-rail-vias-top worst via-free stretch 37.8 um and the 10 um grid halo fails on 3 rails (857 um); 17 hold endpoints; 8 drv pins; 15 of 236 trunks off Metal4/Metal5
+25_top_closure_at_global_route,2026-12-21,e03d454,vfe_top,5_1_grt,0.007,0.000,-0.03,0,,397871,build F: top bytes of u_cfg.tiles_count and parity_count clocked 0.6 ns after their leaf (useful skew); no failing setup endpoint (run 24: -0.384 on 3); -0.370 after the tree as run 24; hold -0.03 on 6 SRAM inputs; 4 slew pins (bank A_DIN 1.32 ns; order RAM 0 A_CLK 0.94 ns; xnor 1.48 ns); 13 of 255 trunks off Metal4/Metal5; drop estimate VDD 0.260% VSS 0.254%; row block between bank rows 1 and 2 did not converge at global route; taps kept on branch top-fix-taps (130c357)
