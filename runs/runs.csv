@@ -32,3 +32,5 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 24_one_lane_both_levels,2026-12-21,8d0a603,vfe_top,5_1_grt,-0.384,-0.993,-0.03,0,,397970,run-21 floorplan scripts on the one-lane slice views and netlist; die 3429.60 x 2196.18 (1.56:1); own logic 19.3% of free rows; +0.009 placed; -0.370 after the tree; 3 endpoints at global route (u_cfg.tiles_count[31:29]); 7 slew pins (bank A_DIN 1.17 ns; order RAM A_CLK 1.09 ns); 16 of 236 trunks off Metal4 and Metal5 in the guides; drop estimate after the tree VDD 1.83% VSS 2.10% with run 21's slice power
 25_top_outline_study,2026-12-21,1f28d2f,vfe_top,4_cts,-1.343,-10.648,,38598,,411201,quad arrangement (slices two by two with the north row MX; banks of C1 stacked west and of C2 east); die 3240.48 x 2090.34 (6.77 mm2; 1.55:1); own logic 36.4% of 962175 um2 free rows; -1.065 placed on u_cfg.tiles_count spread over 1.5 mm; crossbar +0.25 and bank read +0.21 placed; global route stopped after 19 extra rounds; overflow from a congestion-allowed route of 12 rounds (22103 over the slices; 2992 in the crossbar strip)
 25_top_outline_study,2026-12-21,ea10ece,vfe_top,4_cts,-0.228,-0.540,-0.06,1473,,400516,quad with the order RAMs together at the west end; B-mode in the north strip; crossbar strip 200.34 and spines 101.76; die 3316.32 x 2207.52 (7.32 mm2; 1.50:1); own logic 23.2% of 1505301 um2 free rows; +0.029 placed; 73 bmode_out slew pins placed; hold after the tree; global route stopped after 21 extra rounds; overflow from a congestion-allowed route of 12 rounds (415 in the north strip; 654 over slice 3)
+26_top_closure_at_global_route,2026-12-21,eadfc73,vfe_top,5_1_grt,-0.379,-0.977,-0.039,0,,397047,build A: macro grids 7.5 um off the macros north and south; placement and tree as run 24; drop estimate after the tree VDD 0.275% VSS 0.264% (run 24: 1.83% 2.10%); make check-rail-vias-top worst via-free stretch 37.8 um and the 10 um grid halo fails on 3 rails (857 um); 17 hold endpoints; 8 drv pins; 15 of 236 trunks off Metal4/Metal5
+26_top_closure_at_global_route,2026-12-21,e03d454,vfe_top,5_1_grt,0.007,0.000,-0.03,0,,397871,build F: top bytes of u_cfg.tiles_count and parity_count clocked 0.6 ns after their leaf (useful skew); no failing setup endpoint (run 24: -0.384 on 3); -0.370 after the tree as run 24; hold -0.03 on 6 SRAM inputs; 4 slew pins (bank A_DIN 1.32 ns; order RAM 0 A_CLK 0.94 ns; xnor 1.48 ns); 13 of 255 trunks off Metal4/Metal5; drop estimate VDD 0.260% VSS 0.254%; row block between bank rows 1 and 2 did not converge at global route; taps kept on branch top-fix-taps (130c357)
