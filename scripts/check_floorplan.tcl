@@ -117,9 +117,16 @@ foreach row [$block getRows] {
   }
   set free_area [expr {$free_area + [um [expr {[$box dx] - $covered}]] * [um [$box dy]]}]
 }
+# The target is the placed netlist's share of the rows. The tree, hold and repair cells come on top of it,
+# so a database after placement reports its figure beside the target without judging it.
 set utilization [expr {100.0 * $cell_area / $free_area}]
-judge utilization [expr {abs($utilization - $utilization_target) <= 2.0}] \
-  [format "%.1f%% of %.0f um2 free rows (target %.0f%% within 2 points)" $utilization $free_area $utilization_target]
+if {$stage eq "3_place"} {
+  judge utilization [expr {abs($utilization - $utilization_target) <= 2.0}] \
+    [format "%.1f%% of %.0f um2 free rows (target %.0f%% within 2 points)" $utilization $free_area $utilization_target]
+} else {
+  lappend results [format "%-4s %-28s %.1f%% of %.0f um2 free rows in %s (target %.0f%% at placement)" \
+    INFO utilization $utilization $free_area $stage $utilization_target]
+}
 
 # Keep-outs
 # No standard cell may overlap a macro or a hard blockage (halos and slice channels).
