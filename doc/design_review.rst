@@ -206,3 +206,79 @@ slot, and the writer stays ahead of the reader.
      - The figure is taken between the ends of whole steady-state tiles, with no register write in
        the window.
      - bench run ``test=workload`` printing ``FIGURE cycles_per_vector``
+
+Review of the run-24 layouts
+----------------------------
+
+The layouts of run 24 were read for the causes of their misses before routing. The findings and what
+settled them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The top's setup miss at ``u_cfg.tiles_count[31:29]``, a 32-bit increment, appears only after
+       the tree (+0.009 ns placed, -0.370 ns after it), so a register group on a skewed branch was
+       suspected.
+     - medium
+     - Launch and capture come down the same trunk and differ by 0.02 ns once the common path is
+       credited. The cause is the counter's ripple carry, fourteen gates spread over 615 um of the
+       south strip, 7.3 ns placed and 8.4 ns on the global route's wires. The top bytes of both status
+       counters are clocked 0.6 ns late from their leaf, because they launch only into their own carry
+       and the AHB snapshot, with 2.6 to 6.8 ns to spare. No timing exception.
+     - global route of the top: +0.007 ns with no failing endpoint (run 26); routed top (run 27)
+   * - D2
+     - The slice's clock latency of 2.53 ns sets the top's register tree 2.5 ns late, and the 5%
+       derate on the unshared clock paths costs about 0.25 ns on every crossing.
+     - medium
+     - The 2.53 ns came from the view written at the slice's global route. The routed slice's view
+       gives 1.29 to 1.69 ns, and the top's tree is built against it. The slice's tree stands as
+       built (specification, Clock tree), because a shorter one needs fewer clock gates, which the RTL
+       fixes, and the derate costs about 0.08 ns on a crossing.
+     - routed slice's views (run 27)
+   * - D3
+     - Run 21's top drop of 3.92% came from rail vias that pdngen dropped beside the macros' 10 um
+       grid halo, leaving the outer rails of two strips 5 vias over 4.09 mm.
+     - high
+     - The macro grids keep 7.5 um off the macros north and south, and every rail keeps a via at
+       every strap. ``make check-rail-vias-top`` fails on any Metal1 rail with more than 45 um
+       without a via, and its planted fault (the 10 um halo of run 21) fails it on 3 rails.
+     - drop estimate after the tree 0.26% and 0.25% (run 26); top sign-off (run 27)
+   * - D4
+     - Over the bank field only Metal5 and TopMetal1 are free, so a trunk that crosses a bank row must
+       run east-west on Metal5 and a north-south trunk in a column gap or a channel on Metal4.
+     - medium
+     - The global route's clock layer range is no hard limit once the rows along the slices fill, and
+       the detailed router gives trunks lower-layer jogs and runs in both levels even on clean guides.
+       Holding the clock cells in place and routing the trunks ahead of the signals were tried (runs
+       26 and 27) and took some faults back, but not all.
+     - ``make check-trunks-top`` and ``make check-trunks-slice``: listed misses
+   * - D5
+     - A bank's ``A_DIN`` at 1.17 ns against 0.595 ns and order RAM 0's ``A_CLK`` at 1.09 ns.
+     - medium
+     - The bank input's driver sits in the single row between bank rows 1 and 2, which faces no bank
+       pin, and the order RAM's clock tap fed 1 mm of unbuffered clock wire. Blocking that row did not
+       route, and taps with a buffer beside every SRAM clock pin cleared the clock pin but added
+       off-layer trunks, so neither is in the flow. The routed-database ECO repairs what remains.
+     - top sign-off, electrical check (run 27)
+   * - D6
+     - Hold at the order RAM and bank inputs follows from clocking the SRAMs 0.8 ns early.
+     - low
+     - 1,716 hold cells against the plan's 850, 412 of them on SRAM pins and 329 of those within 50 um
+       of the pin. The setup left at the SRAM inputs is at least 3.44 ns at the slow corner, so the
+       hold cells cost nothing there.
+     - top global route (run 26) and sign-off (run 27)
+   * - D7
+     - The top's sign-off and the hand-off use the slice's Liberty, which must be written without the
+       clock port's driving cell and one corner a session.
+     - medium
+     - ``flow/stages/views.tcl`` writes each corner in a session of its own with the input drivers
+       dropped, from the routed slice with its per-corner SPEF. The hand-off's own check compares the
+       top's models with the flat timing of the same paths at their corner.
+     - ``make views-slice``; ``make handoff`` (``check_timing_model.py``)

@@ -790,10 +790,21 @@ Clock tree
 
 The core clock enters on the west edge at the crossbar strip. The tree builder lays an H-tree over
 the registers and a second tree over the slices' clock pins, with buffers 300 um apart along the
-trunks, and it delays the register tree so that the slices' flops, 2.53 ns behind their clock pin by
-the slice's view, meet the top's registers. Clock nets above the leaf buffers run on Metal4 and
+trunks, and it delays the register tree so that the slices' flops, 1.29 to 1.69 ns behind their
+clock pin by the routed slice's view at the aged slow corner, meet the top's registers. Clock nets above the leaf buffers run on Metal4 and
 Metal5 at double width and spacing in both levels, by a non-default rule that
 ``scripts/longlife_setup.py`` derives from the kit's technology LEF.
+
+The slice's own tree starts at one root buffer beside its clock pin and spreads over the die in an
+H-tree of four levels. Below it hang the 77 clock gates (``sg13g2_slgcp_1``), each with two levels
+of buffers under it, and a separate ungated tree for the plain registers. All 868 buffers are
+``sg13g2_buf_16`` and no net drives more than 8 loads, the kit's fanout limit. The tree builder adds
+up to five buffers to the shorter branches so that they meet the deepest gated one. On run 24's
+global route the deepest branch took about 0.3 ns at the root, 0.4 ns in the H-tree, 0.6 ns in
+balancing buffers, 0.25 ns in the gate and 0.3 ns below it. That view gave 2.53 ns. The routed view
+gives 1.69 ns at most (run 27). We keep the tree as it is. A shallower tree needs fewer gates, which
+the RTL fixes, and the 5% derate on the part of a crossing's clock paths that the top and the slice
+do not share costs about 0.08 ns.
 
 Two kinds of sink are then placed on the tree by ``flow/vfe_top/clock.tcl``, because the tree builder
 handles them badly. It balances the SRAMs with the slices' internal latency and clocked the banks
