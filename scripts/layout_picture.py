@@ -1,8 +1,10 @@
 # Picture of a block drawn with KLayout from a DEF: the placed block, its signal routing, or its clock nets
 import argparse
+import array
 import re
 import subprocess
 import tempfile
+import zlib
 from pathlib import Path
 
 import klayout.db as db
@@ -247,4 +249,25 @@ for index, (name, (fill, frame_colour, pattern, width)) in enumerate(styles.item
 view.max_hier()
 
 height = int(round(args.width * frame.height() / frame.width()))
-view.save_image_with_options(args.out, args.width, height, 1, 1, 0, frame, False)
+pixels = view.get_pixels_with_options(args.width, height, 1, 1, 0, frame)
+
+# The picture is written as an indexed PNG, at a third of the size of KLayout's own RGB one. Without
+# oversampling it holds only the style colours, but a picture of more than 256 falls back to RGB.
+data = pixels.to_bytes()
+values = array.array("I", data[len(data) - 4 * args.width * height:])
+colours = {}
+for value in values:
+    colours.setdefault(value & 0xffffff, len(colours))
+if len(colours) > 256:
+    pixels.write_png(args.out)
+else:
+    rows = bytes(colours[value & 0xffffff] for value in values)
+    stream = b"".join(b"\0" + rows[row:row + args.width] for row in range(0, len(rows), args.width))
+
+    def chunk(kind, body):
+        return len(body).to_bytes(4, "big") + kind + body + zlib.crc32(kind + body).to_bytes(4, "big")
+
+    header = args.width.to_bytes(4, "big") + height.to_bytes(4, "big") + bytes([8, 3, 0, 0, 0])
+    palette = b"".join(colour.to_bytes(3, "big") for colour in colours)
+    Path(args.out).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"PLTE", palette)
+                               + chunk(b"IDAT", zlib.compress(stream, 9)) + chunk(b"IEND", b""))
