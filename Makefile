@@ -20,7 +20,7 @@ SHELL := /bin/bash
 help:
 	@echo "make synth-slice floorplan-slice global-place-slice place-slice views-slice check-slice"
 	@echo "make synth-top floorplan-top global-place-top place-top check-top"
-	@echo "make picture-slice picture-top"
+	@echo "make picture-slice picture-top routed-picture-slice routed-picture-top clock-picture-top pictures-routed"
 	@echo "make longlife | ci-flow | check-fault-slice | check-fault-top"
 
 # Block settings
@@ -186,3 +186,4 @@ include flow/checks.mk
 include flow/sim.mk
 include flow/tests.mk
 include flow/handoff.mk
+include flow/pictures.mk

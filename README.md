@@ -138,6 +138,8 @@ Other targets:
 | `make flat-timing` | flat timing of the top with the four slices, setup at the aged slow corner and hold at the fast one |
 | `make ir-total` | both levels' static IR drop together, per rail, against 3% |
 | `make picture-top` | the layout picture above |
+| `make routed-picture-slice`, `make routed-picture-top` | the routed block's signal wires, a colour per layer, in `doc/vfe_*_routed.png` |
+| `make clock-picture-top` | the top's clock nets over its floorplan, trunks thicker, in `doc/vfe_top_clock.png`; `ROUTED=folder` draws the routed databases in that folder as they are |
 | `make test-slice` | the slice against the model, every result word |
 | `make test-solver` | the solver alone against the model, every result word |
 | `make test-top-dev` | the top's control with a stand-in slice, and the top with the real slice against the model |
