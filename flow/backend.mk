@@ -27,8 +27,14 @@ $(BUILD)/%/5_3_eco.inputs: $(BUILD)/%/5_2_route.odb flow/stages/route_eco.tcl fl
     $(session_inputs) FORCE
 	$(call stamp,$(BUILD)/$*/5_2_route.spef)
 
+# A round's new route moves the clock wires and other nets beside the repairs, so up to two more rounds follow
+# on the ECO's own output. A round that finds nothing to repair copies its input.
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.inputs
 	$(call openroad,5_3_eco) flow/stages/route_eco.tcl
+	for round in 2 3; do \
+	  for extension in odb spef; do mv $(BUILD)/$*/5_3_eco.$$extension $(BUILD)/$*/5_3_eco_before_$$round.$$extension; done; \
+	  $(call openroad,5_3_eco_round_$$round,ECO_FROM=5_3_eco_before_$$round) flow/stages/route_eco.tcl; \
+	done
 
 # Final database, DEF, netlist and GDS
 # The top's GDS takes in the slice's, so the slice goes first.

@@ -2,7 +2,12 @@
 source $::env(FLOW_DIR)/stages/common.tcl
 source $::env(FLOW_DIR)/stages/parasitics.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route.odb
+
+# Rounds
+# Each round is a session of its own, from the routed database and SPEF that ECO_FROM names to the ECO's
+# database (5_3_eco), because extraction drops the router's patches from the database in memory.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+load_stage $eco_from.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -46,15 +51,14 @@ proc net_footprints {} {
   return $footprints
 }
 
-# One round a session
-# Extraction drops the router's patches from the database in memory, so the round starts from the SPEF that
-# the routing stage wrote and the database is written before the new extraction.
-read_corner_parasitics $build_dir/5_2_route.spef
+# The round starts from the SPEF written with its input, and the database is written before the new
+# extraction.
+read_corner_parasitics $build_dir/$eco_from.spef
 lassign [eco_violations] setup hold electrical
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   utl::info FLW 805 "The routed database needs no ECO."
   foreach extension {odb spef} {
-    file copy -force $build_dir/5_2_route.$extension $build_dir/5_3_eco.$extension
+    file copy -force $build_dir/$eco_from.$extension $build_dir/5_3_eco.$extension
     file mtime $build_dir/5_3_eco.$extension [clock seconds]
   }
   write_stage_report 5_3_eco
