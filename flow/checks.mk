@@ -4,7 +4,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 CHECKS_DIR := $(BUILD)/checks
 ir_reports := $(SIGNOFF_DIR)/vfe_slice/report.json $(SIGNOFF_DIR)/vfe_top/report.json
 flat_corners := slow_1p08V_125C_aged fast_1p32V_m40C
-.PHONY: ir-total ir-total-fault flat-timing flat-timing-fault ir-estimate-top check-rail-vias-top check-rail-vias-fault-top
+.PHONY: ir-total ir-total-fault flat-timing flat-timing-hold-slow flat-timing-fault ir-estimate-top check-rail-vias-top check-rail-vias-fault-top
 
 # Floorplan targets on the routed block
 # The report stays on failure, and the .ok stamp marks a pass.
@@ -54,8 +54,13 @@ ir-total-fault: scripts/ir_total.py tests/fixtures/ir_report_faults.py
 flat_session = env CORNER=$(1) SIGNOFF_DIR=$(SIGNOFF_DIR) LONGLIFE_DIR=$(LONGLIFE) $(2) \
   $(STA) -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/flat_timing.tcl
 
-flat-timing: $(addprefix flat-timing-,$(flat_corners))
-	@cat $(foreach corner,$(flat_corners),$(CHECKS_DIR)/flat_$(corner).txt)
+flat-timing: $(addprefix flat-timing-,$(flat_corners)) flat-timing-hold-slow
+	@cat $(foreach corner,$(flat_corners),$(CHECKS_DIR)/flat_$(corner).txt) $(CHECKS_DIR)/flat_slow_1p08V_125C_aged_hold.txt
+
+flat-timing-hold-slow: scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS_DIR)
+	$(call flat_session,slow_1p08V_125C_aged,REPORT_DIR=$(CHECKS_DIR) CHECK=hold) 2>&1 | \
+	  tee $(CHECKS_DIR)/flat_slow_1p08V_125C_aged_hold.log
 
 flat-timing-%: scripts/flat_timing.tcl
 	@mkdir -p $(CHECKS_DIR)

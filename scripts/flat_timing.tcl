@@ -41,6 +41,14 @@ switch $corner {
     error "No flat check is set for corner $corner."
   }
 }
+# Hold at the slow corner as well, when CHECK asks for it
+set tag $corner
+if {[info exists ::env(CHECK)] && $::env(CHECK) ne $check} {
+  set check $::env(CHECK)
+  set path_delay [expr {$check eq "hold" ? "min" : "max"}]
+  set tag ${corner}_$check
+}
+
 foreach file [concat $libs [dict values $inputs]] {
   if {![file readable $file]} {
     error "$file is missing."
@@ -207,12 +215,12 @@ foreach class {crossing slice top} {
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
 }
-set handle [open $report_dir/flat_$corner.txt w]
+set handle [open $report_dir/flat_$tag.txt w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
 
-sta::redirect_file_begin $report_dir/flat_${corner}_paths.txt
+sta::redirect_file_begin $report_dir/flat_${tag}_paths.txt
 foreach class {crossing slice top} {
   set path_end [lindex [dict get $worst $class] 0]
   if {$path_end ne ""} {
