@@ -34,3 +34,7 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 25_top_outline_study,2026-12-21,ea10ece,vfe_top,4_cts,-0.228,-0.540,-0.06,1473,,400516,quad with the order RAMs together at the west end; B-mode in the north strip; crossbar strip 200.34 and spines 101.76; die 3316.32 x 2207.52 (7.32 mm2; 1.50:1); own logic 23.2% of 1505301 um2 free rows; +0.029 placed; 73 bmode_out slew pins placed; hold after the tree; global route stopped after 21 extra rounds; overflow from a congestion-allowed route of 12 rounds (415 in the north strip; 654 over slice 3)
 26_top_closure_at_global_route,2026-12-21,eadfc73,vfe_top,5_1_grt,-0.379,-0.977,-0.039,0,,397047,build A: macro grids 7.5 um off the macros north and south; placement and tree as run 24; drop estimate after the tree VDD 0.275% VSS 0.264% (run 24: 1.83% 2.10%); make check-rail-vias-top worst via-free stretch 37.8 um and the 10 um grid halo fails on 3 rails (857 um); 17 hold endpoints; 8 drv pins; 15 of 236 trunks off Metal4/Metal5
 26_top_closure_at_global_route,2026-12-21,e03d454,vfe_top,5_1_grt,0.007,0.000,-0.03,0,,397871,build F: top bytes of u_cfg.tiles_count and parity_count clocked 0.6 ns after their leaf (useful skew); no failing setup endpoint (run 24: -0.384 on 3); -0.370 after the tree as run 24; hold -0.03 on 6 SRAM inputs; 4 slew pins (bank A_DIN 1.32 ns; order RAM 0 A_CLK 0.94 ns; xnor 1.48 ns); 13 of 255 trunks off Metal4/Metal5; drop estimate VDD 0.260% VSS 0.254%; row block between bank rows 1 and 2 did not converge at global route; taps kept on branch top-fix-taps (130c357)
+27_both_levels_routed,2026-12-21,22785bc,vfe_slice,signoff,0.593,0.000,0.060,0,0,396905,SIGNOFF PASS (29 checks); routed at 7149d67 in 15 min plus one antenna round; ECO stage copied the database (nothing to repair); first ECO version had left 38 trunks open and 65 min-area markers; IR 0.079%; 23.85 mW; trunk check 441 faults (Metal2 and Metal3 jogs and runs)
+27_both_levels_routed,2026-12-21,fd5f836,vfe_top,signoff,-0.247,-0.256,-0.078,0,,395701,first whole sign-off of the one-lane top: FAIL on setup (2 endpoints, crossbar into slice 0) hold (3, reorder pointers) 12 slew and 1 cap pins and clock slew 473 ps at typ; LVS routing IR (0.17%) pass; one ECO round (-0.697 to -0.247 ns); trunk check 307 faults
+27_both_levels_routed,2026-12-21,fd5f836,vfe_top,5_3_eco,-0.014,,0.020,0,,,second ECO round by hand on the first round's output (340 nets); 12 electrical violations left; not signed off
+27_both_levels_routed,2026-12-21,12af927,vfe_top,5_3_eco,-0.301,,-0.128,0,,,counters' useful skew (run 26) routed; one ECO round (622 nets); 21 electrical violations; not signed off

@@ -50,6 +50,8 @@ for level in slice top; do
 done
 step flat_timing make flat-timing NUM_THREADS=$threads
 step ir_total make ir-total
+step rail_vias make check-rail-vias-top NUM_THREADS=$threads
+step handoff make handoff NUM_THREADS=$threads
 
 # Each own check must still fail on its planted fault
 step targets_faults make check-final-fault-slice check-final-fault-top NUM_THREADS=$threads
@@ -57,6 +59,7 @@ step scan_shift_faults make scan-sim-fault-slice NUM_THREADS=$threads
 step four_state_faults make xsim-fault-slice NUM_THREADS=$threads
 step flat_timing_faults make flat-timing-fault NUM_THREADS=$threads
 step ir_total_faults make ir-total-fault
+step rail_vias_faults make check-rail-vias-fault-top NUM_THREADS=$threads
 
 echo
 for name in "${failures[@]}"; do

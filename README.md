@@ -10,82 +10,80 @@ slow library. The design has two levels: the slice `vfe_slice` (one lane, an ang
 solver), placed four times, and the top `vfe_top` with 16 fill banks, 2 reorder buffers, the
 crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
-![Placed top](doc/vfe_top_placed.png)
+![Routed top](doc/vfe_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. Trial synthesis put the two-lane slice at twice its stated size,
-so the block now has one lane per slice, the fallback that the requirements accept, at one vector
-every 16 cycles. The RTL of both levels was changed for it and is frozen again at **c6e376f**. Both
-levels have been taken through placement, the clock tree and global route on new floorplans (run
-24), but not yet through detailed routing or sign-off, so every layout figure below is an estimate
-before routing. The sign-off figures of run 21 belong to the two-lane design and no longer apply.
+The slice is **signed off** and the top is **not signed off**. The block has one lane per slice,
+the fallback that the requirements accept, at one vector every 16 cycles, and its RTL is frozen at
+**c6e376f**. Both levels are routed. The slice gave SIGNOFF PASS at commit 22785bc (run 27). The top
+was routed at fd5f836 and its first whole sign-off fails on a few timing and slew endpoints that one
+ECO round on the routed database did not close (run 27). The project's own clock trunk check fails
+at both levels, because the detailed router gives the trunks Metal2 and Metal3 jogs and runs.
 
-Slice figures come from the slice built at 7bc53a7 with `make global-route-slice NUM_THREADS=8`
-(run 24), top figures from the top built at 8d0a603 with `make global-route-top VIEW_SOURCE=5_1_grt
-NUM_THREADS=4` on those slice views. Timing is at the aged slow corner `slow_1p08V_125C_aged` for
-setup and at `fast_1p32V_m40C` for hold, with scan flops, clock gates, 5% derates and 260/50 ps
-uncertainty. Function figures come from CI's `signoff run --only lock,design,bench,coverage,mutants`
-at 5cd5282, where CI passed 12 of 12 steps.
+Timing is at the aged slow corner `slow_1p08V_125C_aged` for setup and at `fast_1p32V_m40C` for
+hold, with scan flops, clock gates, 5% derates, 260/50 ps uncertainty and sign-off's extracted
+parasitics. Slice figures come from `signoff run signoff/vfe_slice.toml` on the slice built with
+`make final-slice NUM_THREADS=8` (22785bc), top figures from `signoff run signoff/vfe_top.toml` on
+the top built with `make final-top NUM_THREADS=4` (fd5f836), and function figures from CI at adbf4c7.
 
 | slice target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not run on the one-lane layout | |
-| setup slack at global route | 0 or better | +0.023 ns, no failing endpoint (+0.299 placed, +0.044 after the tree) | run 24 |
-| hold slack at global route | 0 or better | +0.051 ns (fast corner) | run 24 |
-| slew at global route | 1.2 ns data, 0.6 ns clock | no pin over | run 24 |
-| global route overflow | none | 0 | run 24 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | run 27, 22785bc |
+| setup slack | 0 or better | +0.593 ns | run 27 |
+| hold slack | 0 or better | +0.060 ns (fast corner) | run 27 |
+| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 27 |
+| DRC, LVS | clean | 0 violations, LVS pass | run 27 |
+| static IR drop | 0.5% (of 3%) | 0.079% (0.95 mV) | run 27 |
+| outline | near square, at most 648,000 um2 | 804.00 x 805.14 um, 647,333 um2 | run 27 |
+| utilization | 58% | 58.1% placed, 64.7% after the tree and routing | `make check-slice`, run 27 |
+| clock trunks on Metal4/Metal5 | every trunk | 441 faults on 361 trunks (Metal2 and Metal3 jogs and runs) | `make check-trunks-slice`, run 27 |
+| scan shift, four-state simulation | pass | both pass on the routed netlist | run 27 |
 | cells at synthesis | about 16,000 | 19,107 logic cells, 2,773 flops; 15,821 area-mapped | c6e376f |
-| utilization | 58% | 58.1% placed, 64.7% after the tree and global route | `make check-slice`, run 24 |
-| outline | near square | 804.00 x 805.14 um, frozen with the RTL | 7bc53a7 |
-| clock trunks on Metal4/Metal5 | every trunk | 361 of 361 in the global route's guides | `make check-trunks-grt-slice`, run 24 |
-| early sign-off, placed database | PARTIAL | PARTIAL: lock, sdc, constrained, exceptions pass | run 24 |
-| coverage | 90% lines and branches | 98.9% lines, 97.9% branches | CI, 5cd5282 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI, 5cd5282 |
-| unit tests | pass | `make test-slice` and `make test-solver` pass | CI |
+| power (workload, typical) | | 23.85 mW | run 27 |
+| coverage | 90% lines and branches | 98.9% lines, 97.9% branches | run 27 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | run 27 |
 
 | top target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not run on the one-lane layout | |
-| setup slack at global route | within 0.43 ns of 0 | -0.384 ns on 3 endpoints (`u_cfg.tiles_count`), +0.009 ns placed | run 24 |
-| hold slack at global route | 0 or better | -0.03 ns at order RAM 0 and two banks' inputs | run 24 |
-| slew at global route | 1.2 ns data, SRAM pins 0.595 ns, 0.6 ns clock | 7 pins over, worst a bank's `A_DIN` at 1.17 ns; order RAM 0's `A_CLK` at 1.09 ns | run 24 |
-| global route overflow | none | 0 | run 24 |
-| static IR drop | 2.5% (of 3%) | estimate after the tree: VDD 1.83%, VSS 2.10% | `make ir-estimate-top`, run 24 |
-| own cells at synthesis | about 10,000 | 7,279 logic cells, 2,647 flops | c6e376f |
-| outline | about 3:2 | 3429.60 x 2196.18 um, 1.56:1 | `make check-top`, run 24 |
+| sign-off | SIGNOFF PASS | FAIL (see the rows below) | run 27, fd5f836 |
+| setup slack | 0 or better | -0.247 ns on 2 of 6,874 endpoints, the crossbar into slice 0 | run 27 |
+| hold slack | 0 or better | -0.078 ns on 3 endpoints, the reorder pointers (fast corner) | run 27 |
+| slew, capacitance | 1.2 ns data, SRAM pins 0.595 ns | 12 slew pins (worst 1.42 ns) and 1 capacitance pin at the slow corner, 2 SRAM address pins at the fast one | run 27 |
+| clock slew | 150 ps at typical | 473 ps on 10 of 2,647 clock pins | run 27 |
+| LVS, routing | clean | pass | run 27 |
+| static IR drop | 2.5% (of 3%) | 0.17% VDD, 0.16% VSS | run 27 |
+| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 27 |
 | own-logic utilization | 50% | 19.3% of the free rows at placement | `make check-top`, run 24 |
-| slice channels | 40 um at most | 39.84 um | `make check-top`, run 24 |
-| pin sides, keep-outs, bank rows, scan flops, layers | as planned | pass | `make check-top`, run 24 |
-| clock trunks on Metal4/Metal5 | every trunk | 16 of 236 partly off in the global route's guides | `make check-trunks-grt-top`, run 24 |
-| early sign-off, placed database | PARTIAL | PARTIAL: lock, sdc, constrained, exceptions pass | run 24 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.3% lines, 98.5% branches; 29 of 30, 19 of 20 | CI, 5cd5282 |
+| slice channels | 40 um at most | 39.84 um | `make check-final-top`, run 27 |
+| clock trunks on Metal4/Metal5 | every trunk | 307 faults on 232 trunks | `make check-trunks-top`, run 27 |
+| scan shift, four-state simulation | pass | 12 of 12 chains, 17 of 17 control outputs | run 27 |
+| hand-off views and their checks | pass | 7 checks pass, 4 planted faults caught | `make handoff`, run 27 |
+| own cells at synthesis | about 10,000 | 7,279 logic cells, 2,647 flops | c6e376f |
 
 | design target | specification | measured | source |
 |---|---|---|---|
 | lanes per slice | 2 (1 accepted) | 1 | `vfe_pkg` |
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
-| bench | every run passes | 12 of 12 runs on RTL | CI, 5cd5282 |
+| bench | every run passes | 12 of 12 runs on RTL | CI, adbf4c7 |
 
-Closed: the specification, model, bench and review table for one lane (change review C1 to C5), the
-RTL of both levels at full size and frozen, the slice's outline frozen with it, both levels through
-global route with the slice on time and the top within its 5% goal, and CI with the unit tests.
+Closed: the slice, signed off with every check passing; the specification, model, bench and review
+tables (C1 to C5, D1 to D7); the top's outline study (run 25), its grid drop (0.17% against the 3.92%
+of run 21) and its status-counter setup at global route (run 26); the routed-database ECO stage; the
+hand-off views with their own checks; and CI.
 
-Open, each with a row in `signoff/pending` where it has a figure:
+Open, each with a row in `signoff/pending`:
 
-* Detailed routing and the whole sign-off of both levels, and the project's own checks on the routed
-  layouts (scan shift, four-state simulation, flat timing, the drop of both levels together).
-* Top: setup at the status counters, hold at the order RAM and bank inputs, seven slew pins and the
-  order RAM's clock slew, and 16 clock trunks off Metal4 and Metal5 in the global route's guides.
-  The top is built with the floorplan, grid and clock scripts of run 21, whose bands follow the new
-  sizes. A redesign of the floorplan for the bank-input slews, the hold at the RAMs and the trunks
-  (a wider crossbar strip for the clock root, B-mode repeaters in the column gaps, a blocked row
-  between bank rows 1 and 2) was tried and is not in the flow: it lost 0.25 ns after the tree and its
-  global route did not converge (run 24).
-* The slice is 19% above its stated 16,000 cells with the flow's delay mapping (15,821 area-mapped),
-  and its utilization after the tree is 64.7% against 58%.
-* The top's own logic fills 19.3% of its free rows against 50%, because the row of four slices and
-  the wire-sized south strip set the die (specification, "Sizes and margins").
+* Top timing and slews after routing. One ECO round leaves setup at the crossbar into slice 0, hold at
+  the reorder pointers, twelve slew pins and ten slow clock pins. A second round, the counters' useful
+  skew (run 26) and the SRAM taps tried there are not yet in a signed-off build.
+* Clock trunks at both levels. The router's jogs and runs on Metal2 and Metal3 beside the trunks'
+  pins fail the check. Routing the trunks ahead of the signals gives clean trunks until the signal
+  route rips some of them up (run 27).
+* The top's outline is 7.53 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
+  top, and the quad arrangement nearest the goal did not route (run 25).
+* The top's own logic fills 19.3% of its free rows against 50%, for the same reason.
+* The slice is 19% above its stated 16,000 cells with the flow's delay mapping.
 * Surviving mutants, within the bars: in the slice, the result buffer's spare entry, which the top
   never fills, and `power_done` without reset; in the top, `lane_start` never issued (the lane's own
   count wraps every 64 samples) and a clock-gate enable without reset. Each changes no port value in
@@ -129,7 +127,10 @@ Other targets:
 |---|---|
 | `make longlife` | aged slow Liberty of the cells and SRAMs, and the clock non-default rule, in `build/longlife/` |
 | `make final-slice views-slice` | the routed slice (`6_final.odb`, `.def`, `.v`, `.spef`, `.gds`) and its LEF abstract and Liberty views, one corner a session |
-| `make final-top views-top` | the routed top with the slices' GDS merged in, and its LEF abstract and Liberty views; with its `6_final.v`, `6_final.spef` and the constraints in `constraints/vfe_top/` these are the hand-off views (last built from the two-lane top of run 21) |
+| `make final-top views-top` | the routed top with the slices' GDS merged in, and its LEF abstract and Liberty views, one corner a session |
+| `make eco-slice`, `make eco-top` | the timing ECO on the routed database (`5_3_eco.odb`), a copy when nothing fails |
+| `make handoff` | the hand-off views in `build/handoff/`: the top's abstract LEF, its Liberty at each corner, the netlists and per-corner SPEF of both levels, the stand-alone SDC of both modes, the slice's views, and their own checks with a planted fault each |
+| `make check-rail-vias-top` | the longest stretch of every Metal1 rail without a via, against 45 um |
 | `make check-slice`, `make check-top` | floorplan and scan targets on the placed block |
 | `make check-final-slice`, `make check-final-top` | the same targets on the routed block |
 | `make check-trunks-slice`, `make check-trunks-top` | every clock trunk on Metal4 and Metal5 at double width and spacing |
