@@ -279,6 +279,8 @@ settled them:
        clock port's driving cell and one corner a session.
      - medium
      - ``flow/stages/views.tcl`` writes each corner in a session of its own with the input drivers
-       dropped, from the routed slice with its per-corner SPEF. The hand-off's own check compares the
-       top's models with the flat timing of the same paths at their corner.
-     - ``make views-slice``; ``make handoff`` (``check_timing_model.py``)
+       dropped, from the routed slice with its per-corner SPEF. On the routed top the worst crossing
+       into a slice reads -0.247 ns through the slice's Liberty and -0.225 ns in flat timing with the
+       slice's netlist and SPEF, so the view is 22 ps pessimistic there. The hand-off's own check
+       compares the top's models with the flat timing of the same paths at their corner.
+     - ``make views-slice``, ``make flat-timing`` (run 27); ``make handoff`` (``check_timing_model.py``)
