@@ -182,6 +182,18 @@ routing stage reports, because its long crossbar and bank wires carry most of it
      -
      - 0.17% VDD (2.03 mV), 0.16% VSS (1.87 mV)
 
+``signoff run signoff/vfe_top.toml`` on this build took 64 minutes, most of it in DRC, and gave
+SIGNOFF FAIL with 26 checks passing: DRC (0 violations), LVS, routing, antennas, the grid and its
+static drop, equivalence, gate-level simulation, crossings, the bench, coverage and mutants, and
+levels on the signed-off slice (which failed only on a pending row that no longer applied). It
+failed on slack, electrical and clocks (the table above), on the die-area goal (7.53 mm2 against
+6.5 mm2, run 25) and on the record, because ``runs/signoff.csv`` still holds the two-lane top of run
+21. The drop of both levels together is 2.98 mV on VDD and 2.55 mV on VSS against 36 mV (``make
+ir-total``). Flat timing with the slices' netlists and SPEF (``make flat-timing``) finds the same
+two crossing endpoints at -0.225 ns, the reorder hold at -0.125 ns at the fast corner, and one hold
+path inside slice 2 at -0.001 ns that the slice's own sign-off, with the specification's weaker
+driver on its clock pin, reads at +0.060 ns. Hold at the slow corner passes flat.
+
 The ECO round repaired 81 slew, 10 capacitance and 2 fanout violations (38 buffers, 41 resized
 cells), setup to -0.064 ns, and hold with 70 buffers, then routed 589 nets and every trunk again.
 That route moved the clock wires, and hold at the reorder pointers and setup at the crossbar came

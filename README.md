@@ -25,7 +25,8 @@ Timing is at the aged slow corner `slow_1p08V_125C_aged` for setup and at `fast_
 hold, with scan flops, clock gates, 5% derates, 260/50 ps uncertainty and sign-off's extracted
 parasitics. Slice figures come from `signoff run signoff/vfe_slice.toml` on the slice built with
 `make final-slice NUM_THREADS=8` (22785bc), top figures from `signoff run signoff/vfe_top.toml` on
-the top built with `make final-top NUM_THREADS=4` (fd5f836), and function figures from CI at adbf4c7.
+the top built with `make final-top NUM_THREADS=4` (fd5f836), and function figures from CI at 1d84691, where CI
+passed 12 of 12 steps.
 
 | slice target | specification | measured | source |
 |---|---|---|---|
@@ -46,13 +47,16 @@ the top built with `make final-top NUM_THREADS=4` (fd5f836), and function figure
 
 | top target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL (see the rows below) | run 27, fd5f836 |
+| sign-off | SIGNOFF PASS | FAIL: 26 checks pass; slack, electrical, clocks, the die-area goal and the record fail | run 27, fd5f836 |
 | setup slack | 0 or better | -0.247 ns on 2 of 6,874 endpoints, the crossbar into slice 0 | run 27 |
 | hold slack | 0 or better | -0.078 ns on 3 endpoints, the reorder pointers (fast corner) | run 27 |
 | slew, capacitance | 1.2 ns data, SRAM pins 0.595 ns | 12 slew pins (worst 1.42 ns) and 1 capacitance pin at the slow corner, 2 SRAM address pins at the fast one | run 27 |
 | clock slew | 150 ps at typical | 473 ps on 10 of 2,647 clock pins | run 27 |
-| LVS, routing | clean | pass | run 27 |
-| static IR drop | 2.5% (of 3%) | 0.17% VDD, 0.16% VSS | run 27 |
+| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS pass, routing and antennas pass | run 27 |
+| equivalence, gate-level simulation, crossings | pass | pass | run 27 |
+| slices signed off (levels) | the slice's whole run passes | pass on the signed-off slice's GDS and RTL | run 27 |
+| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.17% VDD, 0.16% VSS; with the slice 2.98 mV VDD, 2.55 mV VSS | run 27, `make ir-total` |
+| flat timing with the slices' netlists and SPEF | every endpoint met | setup -0.225 ns on the same 2 crossing endpoints; hold -0.125 ns on 5 top endpoints and -0.001 ns inside slice 2 at the fast corner; hold at the slow corner passes | `make flat-timing`, run 27 |
 | outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 27 |
 | own-logic utilization | 50% | 19.3% of the free rows at placement | `make check-top`, run 24 |
 | slice channels | 40 um at most | 39.84 um | `make check-final-top`, run 27 |
@@ -60,12 +64,13 @@ the top built with `make final-top NUM_THREADS=4` (fd5f836), and function figure
 | scan shift, four-state simulation | pass | 12 of 12 chains, 17 of 17 control outputs | run 27 |
 | hand-off views and their checks | pass | 7 checks pass, 4 planted faults caught | `make handoff`, run 27 |
 | own cells at synthesis | about 10,000 | 7,279 logic cells, 2,647 flops | c6e376f |
+| power (workload, typical) | | 136.1 mW with the four slices | run 27 |
 
 | design target | specification | measured | source |
 |---|---|---|---|
 | lanes per slice | 2 (1 accepted) | 1 | `vfe_pkg` |
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
-| bench | every run passes | 12 of 12 runs on RTL | CI, adbf4c7 |
+| bench | every run passes | 12 of 12 runs on RTL | CI, 1d84691 |
 
 Closed: the slice, signed off with every check passing; the specification, model, bench and review
 tables (C1 to C5, D1 to D7); the top's outline study (run 25), its grid drop (0.17% against the 3.92%
@@ -75,8 +80,12 @@ hand-off views with their own checks; and CI.
 Open, each with a row in `signoff/pending`:
 
 * Top timing and slews after routing. One ECO round leaves setup at the crossbar into slice 0, hold at
-  the reorder pointers, twelve slew pins and ten slow clock pins. A second round, the counters' useful
-  skew (run 26) and the SRAM taps tried there are not yet in a signed-off build.
+  the reorder pointers, twelve slew pins and ten slow clock pins, and flat timing shows the same
+  paths. A second round by hand reached -0.014 ns setup and +0.020 ns hold with 12 electrical
+  violations, so the ECO stage now runs up to three rounds. That flow, the counters' useful skew of
+  run 26 and the SRAM taps tried there are not yet in a signed-off build.
+* The record of the top's sign-off figures (`runs/signoff.csv`) still holds the two-lane top until a
+  whole run of the one-lane top closes and is recorded.
 * Clock trunks at both levels. The router's jogs and runs on Metal2 and Metal3 beside the trunks'
   pins fail the check. Routing the trunks ahead of the signals gives clean trunks until the signal
   route rips some of them up (run 27).
