@@ -367,7 +367,8 @@ Configuration update. The chip's address map must give the block a 4 KB aligned 
 Known misses
 ------------
 
-The design is not signed off, and the following were open at the last build (run 24, global route):
+The slice is signed off. The top is not, and the following were open at its first whole sign-off
+(run 27, top routed at fd5f836):
 
 .. list-table::
    :header-rows: 1
@@ -376,26 +377,30 @@ The design is not signed off, and the following were open at the last build (run
      - figure
      - source
    * - top setup at the slow corner
-     - -0.384 ns on 3 endpoints at ``u_cfg.tiles_count``
-     - run 24, before detailed routing
+     - -0.247 ns on 2 endpoints, the crossbar into slice 0's ``lane_data``
+     - run 27, sign-off
    * - top hold at the fast corner
-     - -0.03 ns at order RAM 0 and two banks' inputs
-     - run 24, before detailed routing
-   * - data slew
-     - 7 pins over, worst a bank's ``A_DIN`` at 1.17 ns against 0.595 ns
-     - run 24, estimate
-   * - clock slew
-     - order RAM 0's ``A_CLK`` at 1.09 ns against 0.6 ns
-     - run 24, estimate
-   * - clock trunks
-     - 16 of 236 partly off Metal4 and Metal5 in the guides
-     - run 24
-   * - sign-off, drop of both levels, flat timing
-     - not run on the one-lane layout
-     -
+     - -0.078 ns on 3 endpoints at the reorder pointers
+     - run 27, sign-off
+   * - data slew and capacitance
+     - 12 pins over 1.2 ns (worst 1.42 ns), one bank ``B_DOUT`` at 70 fF against 64 fF, two bank
+       address pins at 0.383 ns against 0.38 ns at the fast corner
+     - run 27, sign-off
+   * - clock slew at the typical corner
+     - 473 ps on 10 clock pins against 150 ps
+     - run 27, sign-off
+   * - clock trunks on Metal4 and Metal5 at double width and spacing
+     - 307 faults on 232 trunks of the top, 441 on 361 trunks of the slice
+     - run 27, the project's trunk check
+   * - die area
+     - 7.53 mm2 against 6.5 mm2
+     - run 25
    * - output hold in the timing models
      - optimistic, see Timing model
      - model check
+
+The drop of both levels together is 2.98 mV on VDD and 2.55 mV on VSS against 36 mV, and DRC and
+LVS of the top are clean (run 27).
 
 Sources of the figures
 ----------------------
