@@ -239,10 +239,19 @@ Two more builds show where further rounds go:
    * - the same, a second round of ``flow/stages/route_eco.tcl`` on the first round's output
        (340 nets routed again)
      - setup -0.014 ns, hold +0.020 ns, 12 electrical violations
+   * - the same, a third round on the second round's output (251 nets routed again)
+     - setup -0.015 ns, hold +0.037 ns, 11 electrical violations
    * - 12af927 (the counters' useful skew of run 26), one ECO round (622 nets routed again)
      - setup -0.301 ns, hold -0.128 ns, 21 electrical violations
 
-The second round was run by hand on a copy, so the ECO stage now runs up to three rounds, each a
+After the third round the setup miss stays at the crossbar into slice 0's ``lane_data[20]``, whose
+select fan-out and 2 mm of wire the repair cannot shorten. The electrical misses left are two leaf
+clock buffers of u_chan1's write gate with 12 loads each (the kit's limit is 8, and they also give the
+slow clock pins at the typical corner), six bank address pins at 0.60 to 0.62 ns against 0.6 ns, one
+bank ``B_DOUT`` at 70 fF and two data nets at 1.37 ns. Each needs a change at its cause (the select
+register's place, the leaf's fan-out, the drivers beside the banks) rather than more rounds.
+
+The later rounds were run by hand on copies, so the ECO stage now runs up to three rounds, each a
 session of its own on the last round's output, and a round with nothing to repair copies its input
 (checked on the slice, where all three rounds copy). Neither of the two later builds went through
 sign-off.

@@ -38,3 +38,4 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 27_both_levels_routed,2026-12-21,fd5f836,vfe_top,signoff,-0.247,-0.256,-0.078,0,,395701,first whole sign-off of the one-lane top: FAIL on setup (2 endpoints, crossbar into slice 0) hold (3, reorder pointers) 12 slew and 1 cap pins and clock slew 473 ps at typ; LVS routing IR (0.17%) pass; one ECO round (-0.697 to -0.247 ns); trunk check 307 faults
 27_both_levels_routed,2026-12-21,fd5f836,vfe_top,5_3_eco,-0.014,,0.020,0,,,second ECO round by hand on the first round's output (340 nets); 12 electrical violations left; not signed off
 27_both_levels_routed,2026-12-21,12af927,vfe_top,5_3_eco,-0.301,,-0.128,0,,,counters' useful skew (run 26) routed; one ECO round (622 nets); 21 electrical violations; not signed off
+27_both_levels_routed,2026-12-21,fd5f836,vfe_top,5_3_eco,-0.015,,0.037,0,,,third ECO round by hand (251 nets); 11 electrical violations left (two clock leaves with 12 loads; six bank address pins at 0.60 to 0.62 ns; one B_DOUT at 70 fF; two data nets at 1.37 ns); not signed off
