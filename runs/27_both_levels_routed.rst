@@ -10,7 +10,7 @@ corner, 0.88 at the fast one), which the flow now applies in the ECO, final and 
 Slice
 -----
 
-``make route-slice NUM_THREADS=8`` at 7149d67 took 15 minutes for the first detailed route and a
+``make route-slice NUM_THREADS=8`` at dfc940f took 15 minutes for the first detailed route and a
 second pass after one antenna diode, with no violation left. The ECO stage and the final stage
 followed with ``make final-slice``.
 
@@ -66,7 +66,8 @@ own route:
 The stage now starts a round only on a real violation (setup or hold under 0, or a slew,
 capacitance or fanout violation), and when it does run, it routes every trunk again whole rather
 than leaving the router to patch the old double-width wires. The slice has no violation on its
-routed database, so its ECO stage copies the database unchanged. ``signoff run
+routed database, so its ECO stage copies the database unchanged. The top's ECO routed all its
+trunks again this way, and sign-off found no open and no DRC marker on the top. ``signoff run
 signoff/vfe_slice.toml --record`` then gave SIGNOFF PASS with 29 checks passed, and recorded its
 figures in ``runs/signoff.csv``.
 
