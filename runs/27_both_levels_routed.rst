@@ -247,8 +247,9 @@ Two more builds show where further rounds go:
 
 After the third round the setup miss stays at the crossbar into slice 0's ``lane_data[20]``, whose
 select fan-out and 2 mm of wire the repair cannot shorten. The electrical misses left are two leaf
-clock buffers of u_chan1's write gate with 12 loads each (the kit's limit is 8, and they also give the
-slow clock pins at the typical corner), six bank address pins at 0.60 to 0.62 ns against 0.6 ns, one
+clock nets of u_chan1's write gate with 12 loads each, of which 4 and 9 are antenna diodes that the
+routing stage's antenna repair put on them (sign-off leaves diodes out of the fan-out, but they load
+the net, and these leaves give the slow clock pins at the typical corner), six bank address pins at 0.60 to 0.62 ns against 0.6 ns, one
 bank ``B_DOUT`` at 70 fF and two data nets at 1.37 ns. Each needs a change at its cause (the select
 register's place, the leaf's fan-out, the drivers beside the banks) rather than more rounds.
 
