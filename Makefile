@@ -34,7 +34,8 @@ slice_views := $(BUILD)/vfe_slice/views/vfe_slice.lef \
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json)
 stage_env = BLOCK=$* BUILD_DIR=$(BUILD)/$* FLOW_DIR=flow NUM_THREADS=$(NUM_THREADS) LONGLIFE_DIR=$(LONGLIFE) \
   SDC_FILE=$(CONSTRAINTS)/$*/func.sdc PLACE_DENSITY=$(place_density_$*)
-session_inputs = flow/stages/common.tcl flow/$$*/setup.tcl $$(wildcard $(CONSTRAINTS)/$$*/*.sdc) \
+session_inputs = flow/stages/common.tcl flow/$$*/setup.tcl $$(wildcard flow/$$*/wire_rc.tcl) \
+  $$(wildcard $(CONSTRAINTS)/$$*/*.sdc) \
   $$(if $$(filter vfe_top,$$*),$(slice_views))
 openroad = mkdir -p $(BUILD)/$*/logs && env $(stage_env) $(2) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) \
   -exit -log $(BUILD)/$*/logs/$(1).log
@@ -115,7 +116,7 @@ top_view_session = mkdir -p $(BUILD)/vfe_top/logs $(BUILD)/vfe_top/views && \
 
 $(BUILD)/vfe_top/views/views.inputs: $(BUILD)/vfe_top/6_final.odb flow/stages/views.tcl flow/stages/common.tcl \
     flow/stages/parasitics.tcl \
-    flow/vfe_top/setup.tcl $(wildcard $(CONSTRAINTS)/vfe_top/*.sdc) $(slice_views) FORCE
+    flow/vfe_top/setup.tcl flow/vfe_top/wire_rc.tcl $(wildcard $(CONSTRAINTS)/vfe_top/*.sdc) $(slice_views) FORCE
 	$(call stamp,$(BUILD)/vfe_top/6_final.spef)
 
 $(BUILD)/vfe_top/views/vfe_top.lef: $(BUILD)/vfe_top/views/views.inputs

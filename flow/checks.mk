@@ -106,7 +106,7 @@ $(BUILD)/vfe_top/reports/check_rail_vias.ok: $(BUILD)/vfe_top/2_floorplan.odb sc
 # beside the slices and the order RAMs, or the check itself is broken.
 rail_fault_dir := $(BUILD)/vfe_top_rail_fault
 $(rail_fault_dir)/2_floorplan.odb: $(BUILD)/vfe_top/1_synth.v flow/stages/floorplan.tcl flow/vfe_top/floorplan.tcl \
-    flow/stages/common.tcl flow/vfe_top/setup.tcl $(slice_views)
+    flow/stages/common.tcl flow/vfe_top/setup.tcl flow/vfe_top/wire_rc.tcl $(slice_views)
 	mkdir -p $(rail_fault_dir)/logs
 	cp $(BUILD)/vfe_top/1_synth.v $(rail_fault_dir)/1_synth.v
 	env BLOCK=vfe_top BUILD_DIR=$(rail_fault_dir) FLOW_DIR=flow NUM_THREADS=$(NUM_THREADS) LONGLIFE_DIR=$(LONGLIFE) \

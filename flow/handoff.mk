@@ -97,7 +97,7 @@ $(HANDOFF_DIR)/%.v: $(ROUTED)/%/6_final.v
 
 # Constraints
 $(HANDOFF_DIR)/vfe_top_%.sdc: $(ROUTED)/vfe_top/6_final.odb $(ROUTED)/vfe_top/6_final.spef $(CONSTRAINTS)/vfe_top/%.sdc \
-    $(CONSTRAINTS)/vfe_top/interfaces.sdc flow/handoff/constraints.tcl flow/stages/common.tcl flow/vfe_top/setup.tcl \
+    $(CONSTRAINTS)/vfe_top/interfaces.sdc flow/handoff/constraints.tcl flow/stages/common.tcl flow/vfe_top/setup.tcl flow/vfe_top/wire_rc.tcl \
     $(slice_views) $(aged_libs)
 	$(call handoff_session,constraints_$*,SDC_FILE=$(CONSTRAINTS)/vfe_top/$*.sdc) flow/handoff/constraints.tcl
 

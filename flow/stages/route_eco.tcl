@@ -65,6 +65,93 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   exit
 }
 
+# Pins over their limits on the extracted wires
+# Repair judges the nets that it changes by its own wire estimate, which gives the routed wires over the bank
+# field about half their extracted capacitance (run 28). Rounds of repair alone therefore left SRAM inputs
+# over 0.595 ns, a bank output over its load limit and two long data nets over 1.2 ns (run 27). Each pin that
+# the extraction finds over its slew or load limit is buffered in place first. A driver gets an 8x buffer
+# beside it that takes all its loads, and a load pin gets a 4x buffer among the loads within 60 um of it.
+proc buffer_electrical_violators {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set listing [sta::redirect_string_end]
+  set names {}
+  set unparsed 0
+  foreach line [split $listing \n] {
+    if {![string match *(VIOLATED)* $line]} continue
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      lappend names $name
+    } else {
+      incr unparsed
+    }
+  }
+  if {$unparsed > 0} {
+    utl::error FLW 806 "$unparsed violator lines could not be read."
+  }
+
+  set drivers {}
+  set loads {}
+  foreach name [lsort -unique $names] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set driven_nets [lmap iterm $drivers {[$iterm getNet] getName}]
+
+  set count 0
+  set reach [ord::microns_to_dbu 60]
+  set moved [dict create]
+  set tag [string map {. _} $::eco_from]
+  foreach iterm [concat $drivers $loads] {
+    set net [$iterm getNet]
+    if {[dict exists $moved $iterm]} continue
+    if {[$iterm isOutputSignal]} {
+      set group [lsearch -all -inline -not [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : ""}}] {}]
+      set master sg13g2_buf_8
+    } else {
+      if {[$net getName] in $driven_nets} continue
+      set box [$iterm getBBox]
+      set group {}
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [dict exists $moved $load]} continue
+        set other [$load getBBox]
+        if {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin]) <= $reach} {
+          lappend group $load
+        }
+      }
+      set master sg13g2_buf_4
+    }
+    if {[llength $group] == 0 || [llength [$net getBTerms]] > 0 && [$iterm isOutputSignal]} continue
+
+    set points [expr {[$iterm isOutputSignal] ? [list $iterm] : $group}]
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [[$point getBBox] xMin]}]
+      set y [expr {$y + [[$point getBBox] yMin]}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_${tag}_pin_buffer_$count"]
+    set buffer_net [odb::dbNet_create $block "eco_${tag}_pin_net_$count"]
+    $buffer setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    foreach load $group {
+      $load disconnect
+      $load connect $buffer_net
+      dict set moved $load 1
+    }
+    incr count
+  }
+  utl::info FLW 807 "$count buffers put at [llength $drivers] drivers and [llength $loads] load pins over their limits."
+}
+
 set before [net_footprints]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -76,6 +163,7 @@ foreach inst [$block getInsts] {
 # they are.
 remove_fillers
 global_route -start_incremental
+buffer_electrical_violators
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone,split" -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -123,9 +123,119 @@ proc skew_late_registers {} {
   utl::info FLW 514 "[dict size $groups] groups of late registers clocked about $::late_skew ns after their leaves."
 }
 
+# Long leaves
+# The tree builder leaves some leaves of the channels' write gates spread along a whole bank row, up to
+# 1.1 mm across for 8 registers (run 27). The routing stage then puts antenna diodes on such a leaf, and the
+# leaf misses the clock slew limit at the typical corner. A leaf whose registers span more than
+# leaf_span is cut into groups of neighbouring registers from west to east, and every group beyond the one
+# nearest the leaf buffer gets a copy of that buffer, fed from the same net and placed among its registers.
+set ::leaf_span 150
+
+proc split_long_leaves {} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $::leaf_span]
+  set copies 0
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL" || [string match sg13g2_buf_* [$master getName]]} {
+        set leaf 0
+      }
+      lappend sinks $iterm
+    }
+    if {!$leaf || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
+    if {[span $sinks] <= $limit} continue
+
+    set sinks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $sinks]
+    set groups {}
+    set group {}
+    foreach sink $sinks {
+      if {[llength $group] > 0 && [span [concat $group [list $sink]]] > $limit} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+
+    set driver_box [$driver getBBox]
+    set nearest 0
+    set best Inf
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [centre [lindex $groups $index]] x y
+      set distance [expr {abs($x - [$driver_box xMin]) + abs($y - [$driver_box yMin])}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    set input [[$driver findITerm A] getNet]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $nearest} continue
+      set group [lindex $groups $index]
+      set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$copies"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split_$copies"]
+      $copy_net setSigType CLOCK
+      lassign [centre $group] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $copy_net
+      }
+      incr copies
+    }
+    incr leaves
+  }
+  utl::info FLW 515 "$leaves clock leaves wider than $::leaf_span um split with $copies buffer copies."
+}
+
+# Half perimeter of a group of pins, and its centre
+proc span {pins} {
+  set boxes [lmap pin $pins {$pin getBBox}]
+  set xs [lsort -integer [lmap box $boxes {$box xMin}]]
+  set ys [lsort -integer [lmap box $boxes {$box yMin}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc centre {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set x [expr {$x + [[$pin getBBox] xMin]}]
+    set y [expr {$y + [[$pin getBBox] yMin]}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# Early crossbar selects
+# The row select registers beside each bank column, and the channel and group registers of each slice lane,
+# launch the crossbar's select paths into the slices' lane inputs. These are the longest one-cycle paths of
+# the top, and the row selects ended at -0.247 ns into slice 0 after routing (run 27). Each of these
+# registers takes its input from a pipeline register of its own channel or of the crossbar over a short path
+# with more than 6 ns to spare, so they are tapped from the tree early_skew ahead of their leaf, like the
+# SRAMs. The hold that this takes from their scan neighbours and the lane tags is repaired after the tree.
+set ::early_register_pattern {^(u_chan[12]\.gen_column\[[0-9]+\]\.column_select|u_xbar\.gen_slice\[[0-9]+\]\.(channel|group\[[0-9]+\]))_reg$}
+set ::early_register_count 20
+set ::early_skew 0.4
+
 proc tap_clock_sinks {} {
   set block [ord::get_db_block]
   set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+  split_long_leaves
   set early 0.8
   set radius [ord::microns_to_dbu 400]
   estimate_parasitics -placement
@@ -133,6 +243,7 @@ proc tap_clock_sinks {} {
   # Ungated tree buffers and register clock pins of clk_core
   set taps {}
   set registers {}
+  set early_registers {}
   set gates {}
   set pending [list [$block findNet clk_core]]
   while {[llength $pending] > 0} {
@@ -148,7 +259,11 @@ proc tap_clock_sinks {} {
         lappend taps [list $inst [arrival [$inst getName]/X] [$output getBBox]]
         lappend pending [$output getNet]
       } elseif {![$master isBlock]} {
-        lappend registers [list [$iterm getBBox] [arrival [$inst getName]/[[$iterm getMTerm] getName]]]
+        set pin_arrival [arrival [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend registers [list [$iterm getBBox] $pin_arrival]
+        if {[regexp $::early_register_pattern [string map {\\ {}} [$inst getName]]]} {
+          lappend early_registers [list $iterm [expr {$pin_arrival - $::early_skew}]]
+        }
       }
     }
   }
@@ -180,6 +295,10 @@ proc tap_clock_sinks {} {
     set target [expr {[local_median $registers [$box xMin] [$box yMin] $radius] - $depth}]
     lappend sinks [list [$gate findITerm CLK] $target]
   }
+  if {[llength $early_registers] != $::early_register_count} {
+    utl::error FLW 516 "[llength $early_registers] crossbar select registers found on the ungated tree, $::early_register_count expected."
+  }
+  set sinks [concat $sinks $early_registers]
 
   # Taps
   # The new buffer and its wire add about 0.2 ns at the slow corner, so the tap is sought 0.1 to 0.35 ns before the target.

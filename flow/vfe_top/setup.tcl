@@ -46,6 +46,8 @@ if {![ord::db_has_tech]} {
 # Wire RC
 source $platform/setRC.tcl
 scale_wire_rc $platform/setRC.tcl
+source $block_dir/wire_rc.tcl
+scale_wire_rc $block_dir/wire_rc.tcl
 
 # Dont-use cells
 # The clock gate cells stay out of repair, because the RTL instantiates its gates through vfe_clock_gate.
