@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Wire resistance and capacitance per micron by layer, from a routed DEF and its extracted SPEF.
+"""Wire capacitance per micron by layer, from a routed DEF and its extracted SPEF.
 
 Takes every signal net longer than 100 um with at least 80% of its wire on one layer, and prints the median
-resistance and capacitance per micron of those nets for each layer, with set_layer_rc lines in the units of
-the kit's wire RC table (kohm and pF per micron). Via resistance is included, as the estimate needs it.
+capacitance per micron of those nets for each layer, in fF and in the pF of the kit's wire RC table. The
+resistance per micron is printed beside it for reference only: it takes in the via stacks, which the
+estimate counts apart, so it reads well above the wire's own resistance.
 """
 import argparse
 import re
@@ -78,7 +79,7 @@ def main():
     arguments = parser.parse_args()
     lengths = wire_lengths(arguments.def_file)
     capacitance, resistance = net_parasitics(arguments.spef_file)
-    print(f"{'layer':<10} {'nets':>6} {'ohm/um':>8} {'fF/um':>8}")
+    print(f"{'layer':<10} {'nets':>6} {'ohm/um':>8} {'fF/um':>8}   (ohm/um with vias)")
     for layer in LAYERS:
         ohms, farads = [], []
         for net, per_layer in lengths.items():
@@ -90,8 +91,7 @@ def main():
             print(f"{layer:<10} {0:>6}")
             continue
         print(f"{layer:<10} {len(ohms):>6} {statistics.median(ohms):>8.3f} {statistics.median(farads):>8.4f}"
-              f"   set_layer_rc -layer {layer} -resistance {statistics.median(ohms) / 1000:.3E}"
-              f" -capacitance {statistics.median(farads) / 1000:.3E}")
+              f"   -capacitance {statistics.median(farads) / 1000:.3E}")
 
 
 if __name__ == "__main__":
