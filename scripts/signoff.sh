@@ -4,21 +4,23 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_THREADS:-8}
-passed=0
-failed=0
-failures=()
+half=$(( threads > 1 ? threads / 2 : 1 ))
+release=build/release
+mkdir -p $release
+results=$release/results.txt
+: > $results
 
+# Each step appends its verdict to the results file, so steps may run in background groups.
 step() {
   local name=$1
   shift
   echo "=== $name"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
+    echo "pass $name $((SECONDS - start))" >> $results
     echo "=== $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name $((SECONDS - start))" >> $results
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
   fi
 }
@@ -27,31 +29,55 @@ step() {
 signoff_step() {
   local log=$1
   shift
-  signoff run "$@" 2>&1 | tee "$log"
-  [ "${PIPESTATUS[0]}" -eq 0 ] && grep -q '^SIGNOFF PASS' "$log"
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  tail -n 40 "$log"
+  [ "$status" -eq 0 ] && grep -q '^SIGNOFF PASS' "$log"
 }
 
-mkdir -p build/release
+own_checks() {
+  local level=$1
+  local jobs=$2
+  step trunks_$level make check-trunks-$level NUM_THREADS=$jobs
+  step trunks_faults_$level make check-trunks-fault-$level NUM_THREADS=$jobs
+  step targets_$level make check-final-$level NUM_THREADS=$jobs
+  step scan_shift_$level make scan-sim-$level NUM_THREADS=$jobs
+  step four_state_$level make xsim-$level NUM_THREADS=$jobs
+}
+
 step longlife make -s longlife NUM_THREADS=$threads
 
-# Slice first: the top takes in its GDS and the views written from its routed database
+# Slice
+# The top takes in the slice's GDS and the views written from its routed database. The slice's sign-off and
+# its own checks then run beside the top's build, at half the threads each.
 step slice_layout make final-slice views-slice NUM_THREADS=$threads
-step slice_signoff signoff_step build/release/vfe_slice.log signoff/vfe_slice.toml
-step top_layout make final-top views-top NUM_THREADS=$threads
-step top_signoff signoff_step build/release/vfe_top.log signoff/vfe_top.toml
+(
+  step slice_signoff signoff_step $release/vfe_slice.log signoff/vfe_slice.toml
+  step slice_release signoff_step $release/vfe_slice_release.log signoff/vfe_slice.toml --release \
+    --out build/signoff-release/vfe_slice
+  own_checks slice $half
+) > $release/slice_checks.log 2>&1 &
+slice_checks=$!
 
-# Own checks on the routed layouts
-for level in slice top; do
-  step trunks_$level make check-trunks-$level NUM_THREADS=$threads
-  step trunks_faults_$level make check-trunks-fault-$level NUM_THREADS=$threads
-  step targets_$level make check-final-$level NUM_THREADS=$threads
-  step scan_shift_$level make scan-sim-$level NUM_THREADS=$threads
-  step four_state_$level make xsim-$level NUM_THREADS=$threads
-done
-step flat_timing make flat-timing NUM_THREADS=$threads
-step ir_total make ir-total
-step rail_vias make check-rail-vias-top NUM_THREADS=$threads
-step handoff make handoff NUM_THREADS=$threads
+# Top
+step top_layout make final-top views-top NUM_THREADS=$threads
+wait $slice_checks
+cat $release/slice_checks.log
+
+# The release run and the own checks go beside the top's sign-off.
+(
+  step top_release signoff_step $release/vfe_top_release.log signoff/vfe_top.toml --release \
+    --out build/signoff-release/vfe_top
+  own_checks top $half
+  step flat_timing make flat-timing NUM_THREADS=$half
+  step ir_total make ir-total
+  step rail_vias make check-rail-vias-top NUM_THREADS=$half
+  step handoff make handoff NUM_THREADS=$half
+) > $release/top_checks.log 2>&1 &
+top_checks=$!
+step top_signoff signoff_step $release/vfe_top.log signoff/vfe_top.toml
+wait $top_checks
+cat $release/top_checks.log
 
 # Each own check must still fail on its planted fault
 step targets_faults make check-final-fault-slice check-final-fault-top NUM_THREADS=$threads
@@ -61,9 +87,12 @@ step flat_timing_faults make flat-timing-fault NUM_THREADS=$threads
 step ir_total_faults make ir-total-fault
 step rail_vias_faults make check-rail-vias-fault-top NUM_THREADS=$threads
 
+# Locked limits against the project's copies
+step lock signoff lock
+
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
+grep '^FAIL' $results | sed 's/^FAIL \([^ ]*\).*/failed: \1/'
+passed=$(grep -c '^pass' $results)
+failed=$(grep -c '^FAIL' $results)
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
