@@ -232,10 +232,102 @@ set ::early_register_pattern {^(u_chan[12]\.gen_column\[[0-9]+\]\.column_select|
 set ::early_register_count 20
 set ::early_skew 0.4
 
+# Slice clock spine
+# The tree builder joins the four slice clock pins by a two-level macro tree whose nets run across the slice
+# row, up to 2 mm for two slices on one 16x buffer, so the slices' clock pins saw 0.79 and 0.93 ns of
+# transition after routing against 0.6 ns (run 28). The builder's arrival at the slice pins stays, because it
+# balances the register tree against the slices' internal latency. The pins are then driven by a spine of
+# their own along the channel north of the slice row: a root at the middle of the four pins, one buffer in the
+# middle of each pair and one beside each pin, so every branch has the same length. The root is tapped from
+# the tree like the SRAMs, at the arrival that the spine's own delay leaves.
+set ::spine_offset 12
+
+proc spine_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  if {$input ne ""} {
+    [$cell findITerm A] connect $input
+  }
+  [$cell findITerm X] connect $net
+  return $cell
+}
+
+proc drive_slice_clocks {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vfe_slice"} continue
+    lappend pins [$inst findITerm clk_core]
+  }
+  if {[llength $pins] != 4} {
+    utl::error FLW 517 "[llength $pins] slice clock pins found, 4 expected."
+  }
+  set pins [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $pins]
+  set arrivals [lmap pin $pins {arrival "[[$pin getInst] getName]/clk_core"}]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / 4.0}]
+  set ::slice_clock_target $target
+  set source [[lindex $pins 0] getNet]
+
+  set offset [ord::microns_to_dbu $::spine_offset]
+  set y [expr {[[[lindex $pins 0] getBBox] yMax] + $offset}]
+  set xs [lmap pin $pins {expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}}]
+  set root [spine_buffer clkbuf_slice_root [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}] $y ""]
+  set root_net [[$root findITerm X] getNet]
+  foreach pair {{0 1} {2 3}} side {west east} {
+    lassign $pair first second
+    set middle [spine_buffer clkbuf_slice_$side [expr {([lindex $xs $first] + [lindex $xs $second]) / 2}] $y $root_net]
+    foreach index $pair {
+      set pin [lindex $pins $index]
+      set leaf [spine_buffer clkbuf_slice_$index [lindex $xs $index] $y [[$middle findITerm X] getNet]]
+      $pin disconnect
+      $pin connect [[$leaf findITerm X] getNet]
+    }
+  }
+
+  # The spine's own delay is read with the root on the tree's source net for a moment.
+  [$root findITerm A] connect $source
+  estimate_parasitics -placement
+  set delays [lmap pin $pins {expr {[arrival "[[$pin getInst] getName]/clk_core"] - [arrival clkbuf_slice_root/A]}}]
+  set delay [expr {[tcl::mathop::+ {*}$delays] / 4.0}]
+  [$root findITerm A] disconnect
+  utl::info FLW 518 [format "Slice clock spine: %.3f ns from its root to the slice pins, pins wanted at %.3f ns." \
+    $delay $target]
+  return [list [$root findITerm A] [expr {$target - $delay}]]
+}
+
+# Tree buffers left without loads are removed upward.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || ![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [lsearch -all -inline -not [lmap load [$net getITerms] {$load isInputSignal}] 0]] > 0} continue
+      $output disconnect
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
+    }
+  }
+  utl::info FLW 513 "$removed clock buffers without loads removed."
+}
+
 proc tap_clock_sinks {} {
   set block [ord::get_db_block]
   set buffer [[ord::get_db] findMaster sg13g2_buf_16]
   split_long_leaves
+  set spine_sink [drive_slice_clocks]
+  remove_unloaded_buffers
   set early 0.8
   set radius [ord::microns_to_dbu 400]
   estimate_parasitics -placement
@@ -298,10 +390,11 @@ proc tap_clock_sinks {} {
   if {[llength $early_registers] != $::early_register_count} {
     utl::error FLW 516 "[llength $early_registers] crossbar select registers found on the ungated tree, $::early_register_count expected."
   }
-  set sinks [concat $sinks $early_registers]
+  set sinks [concat $sinks $early_registers [list $spine_sink]]
 
   # Taps
-  # The new buffer and its wire add about 0.2 ns at the slow corner, so the tap is sought 0.1 to 0.35 ns before the target.
+  # The new buffer and its wire add 0.17 ns and 0.3 ns per mm at the slow corner (run 28: 0.17 ns at 103 um,
+  # 0.42 ns at 779 um), so the tap is sought that much before the target.
   set report [open $::report_dir/4_cts_taps.txt w]
   puts $report [format "%-60s %8s %8s %8s" sink target tap_out distance]
   set count 0
@@ -313,7 +406,7 @@ proc tap_clock_sinks {} {
     foreach tap $taps {
       lassign $tap inst value tap_box
       set distance [expr {abs([$tap_box xMin] - [$box xMin]) + abs([$tap_box yMin] - [$box yMin])}]
-      set lateness [expr {$value + 0.2 - $target}]
+      set lateness [expr {$value + 0.17 + 0.3e-3 * [ord::dbu_to_microns $distance] - $target}]
       set cost [expr {[ord::dbu_to_microns $distance] / 1000.0 + (abs($lateness) > 0.125 ? abs($lateness) * 10 : 0)}]
       if {$cost < $best_cost} {
         set best $tap
@@ -324,10 +417,11 @@ proc tap_clock_sinks {} {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set tap_net [odb::dbNet_create $block "clk_core_tap_$count"]
     $tap_net setSigType CLOCK
-    # A far tap is driven from beside the tap buffer, so the 16x buffer drives the long wire to the sink.
+    # A far tap buffer stands halfway between the tree buffer and the sink. Beside the tree buffer it left order
+    # RAM 0's B_CLK at 0.47 ns against the SRAM's 0.38 ns after routing (run 28).
     set cell [odb::dbInst_create $block $buffer "clkbuf_tap_$count"]
     if {[ord::dbu_to_microns [expr {abs([$tap_box xMin] - [$box xMin]) + abs([$tap_box yMin] - [$box yMin])}]] > 200} {
-      $cell setLocation [$tap_box xMin] [$tap_box yMin]
+      $cell setLocation [expr {([$tap_box xMin] + [$box xMin]) / 2}] [expr {([$tap_box yMin] + [$box yMin]) / 2}]
     } else {
       $cell setLocation [$box xMin] [$box yMin]
     }
@@ -342,24 +436,8 @@ proc tap_clock_sinks {} {
   }
   close $report
 
-  # Tree buffers left without loads, which carried the gates on the macro tree, are removed upward.
-  set removed 0
-  set again 1
-  while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-      set output [$inst findITerm X]
-      if {$output eq "NULL" || ![string match clkbuf_* [$inst getName]]} continue
-      set net [$output getNet]
-      if {$net eq "NULL" || [llength [lsearch -all -inline -not [lmap load [$net getITerms] {$load isInputSignal}] 0]] > 0} continue
-      $output disconnect
-      odb::dbNet_destroy $net
-      odb::dbInst_destroy $inst
-      incr removed
-      set again 1
-    }
-  }
-  utl::info FLW 513 "$removed clock buffers without loads removed."
+  # Tree buffers that carried the gates on the macro tree are left without loads.
+  remove_unloaded_buffers
 
   # Arrivals reached
   estimate_parasitics -placement
@@ -370,7 +448,10 @@ proc tap_clock_sinks {} {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     puts $report [format "%-60s %8.3f %8.3f" $name $target [arrival $name]]
   }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == vfe_slice"] -filter "name == clk_core"] {
+    puts $report [format "%-60s %8.3f %8.3f" [get_full_name $pin] $::slice_clock_target [arrival [get_full_name $pin]]]
+  }
   close $report
-  utl::info FLW 512 "$count SRAM clock pins and clock gates tapped from the tree, see $::report_dir/4_cts_taps.txt."
+  utl::info FLW 512 "$count SRAM clock pins, clock gates, crossbar selects and the slice spine tapped from the tree, see $::report_dir/4_cts_taps.txt."
   skew_late_registers
 }
