@@ -82,10 +82,13 @@ if copied == 0:
     sys.exit(1)
 print("port labels copied to the pin datatype: %d" % copied)
 
+# Without time stamps the same layout gives the same file, which sign-off's record of the slice relies on.
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(top_name).copy_tree(top)
-output.write(gds_file)
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(gds_file, save_options)
 }
 close $handle
 exec klayout -b -r $stream_script \

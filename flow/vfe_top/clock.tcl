@@ -66,10 +66,12 @@ proc local_median {registers x y radius} {
 # 7.3 ns at placement and 8.4 ns on the global route's parasitics, and missed by 0.38 ns there (run 24), while
 # launch and capture are clocked within 0.02 ns of each other once the common path is credited. Those bits
 # launch only into their own carry and the AHB snapshot, with more than 2.5 ns to spare, so their clock is taken
-# late_skew later than their leaf, by a chain of 4x buffers beside them.
+# late_skew later than their leaf, by a chain of 4x buffers beside them. At 0.6 ns the counters kept 0.94 ns
+# of setup slack after routing, but parity_count[31], the head of a scan chain, stood 0.68 ns from the mean
+# clock arrival of the port registers against sign-off's 0.5 ns (run 28), so the skew is 0.35 ns.
 set ::late_register_pattern {^u_cfg\.(tiles|parity)_count\[(\d+)\]_reg$}
 set ::late_register_lsb 24
-set ::late_skew 0.6
+set ::late_skew 0.35
 
 proc skew_late_registers {} {
   set block [ord::get_db_block]
@@ -126,9 +128,11 @@ proc skew_late_registers {} {
 # Long leaves
 # The tree builder leaves some leaves of the channels' write gates spread along a whole bank row, up to
 # 1.1 mm across for 8 registers (run 27). The routing stage then puts antenna diodes on such a leaf, and the
-# leaf misses the clock slew limit at the typical corner. A leaf whose registers span more than
-# leaf_span is cut into groups of neighbouring registers from west to east, and every group beyond the one
-# nearest the leaf buffer gets a copy of that buffer, fed from the same net and placed among its registers.
+# leaf misses the clock slew limit at the typical corner. Other leaves hang on a buffer up to 580 um from
+# their registers, which gave 0.63 ns at typical after routing (run 28). A leaf whose registers and buffer
+# span more than leaf_span is cut into groups of neighbouring registers from west to east. The group nearest
+# the leaf buffer keeps it, and the buffer moves among its registers. Every other group gets a copy of the
+# buffer, fed from the same net and placed among its registers.
 set ::leaf_span 150
 
 proc split_long_leaves {} {
@@ -154,8 +158,8 @@ proc split_long_leaves {} {
       }
       lappend sinks $iterm
     }
-    if {!$leaf || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
-    if {[span $sinks] <= $limit} continue
+    if {!$leaf || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    if {[span [concat $sinks [list [$driver findITerm X]]]] <= $limit} continue
 
     set sinks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $sinks]
     set groups {}
@@ -182,8 +186,11 @@ proc split_long_leaves {} {
     }
     set input [[$driver findITerm A] getNet]
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      if {$index == $nearest} continue
       set group [lindex $groups $index]
+      if {$index == $nearest} {
+        $driver setLocation {*}[centre $group]
+        continue
+      }
       set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$copies"]
       set copy_net [odb::dbNet_create $block "[$net getName]_split_$copies"]
       $copy_net setSigType CLOCK
@@ -200,7 +207,7 @@ proc split_long_leaves {} {
     }
     incr leaves
   }
-  utl::info FLW 515 "$leaves clock leaves wider than $::leaf_span um split with $copies buffer copies."
+  utl::info FLW 515 "$leaves clock leaves wider than $::leaf_span um moved to their registers and split with $copies buffer copies."
 }
 
 # Half perimeter of a group of pins, and its centre
@@ -417,14 +424,11 @@ proc tap_clock_sinks {} {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set tap_net [odb::dbNet_create $block "clk_core_tap_$count"]
     $tap_net setSigType CLOCK
-    # A far tap buffer stands halfway between the tree buffer and the sink. Beside the tree buffer it left order
-    # RAM 0's B_CLK at 0.47 ns against the SRAM's 0.38 ns after routing (run 28).
+    # The tap buffer stands beside its sink, so a far tap's long wire feeds a buffer and runs as a trunk on
+    # Metal4 and Metal5 at double width. Beside the tree buffer it left a long leaf on the lower layers, which
+    # gave order RAM 0's B_CLK 0.66 ns against the SRAM's 0.595 ns (run 28).
     set cell [odb::dbInst_create $block $buffer "clkbuf_tap_$count"]
-    if {[ord::dbu_to_microns [expr {abs([$tap_box xMin] - [$box xMin]) + abs([$tap_box yMin] - [$box yMin])}]] > 200} {
-      $cell setLocation [expr {([$tap_box xMin] + [$box xMin]) / 2}] [expr {([$tap_box yMin] + [$box yMin]) / 2}]
-    } else {
-      $cell setLocation [$box xMin] [$box yMin]
-    }
+    $cell setLocation [$box xMin] [$box yMin]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect [[$inst findITerm X] getNet]
     [$cell findITerm X] connect $tap_net
