@@ -16,10 +16,13 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.inputs
 	$(call openroad,5_1_grt) flow/stages/global_route.tcl
 
 # Detailed route
-$(BUILD)/%/5_2_route.inputs: $(BUILD)/%/5_1_grt.odb flow/stages/detail_route.tcl $(session_inputs) FORCE
+# The clock trunks are routed in a session of their own, and the signals around them in a second one.
+$(BUILD)/%/5_2_route.inputs: $(BUILD)/%/5_1_grt.odb flow/stages/trunk_route.tcl flow/stages/detail_route.tcl \
+    flow/stages/trunks.tcl $(session_inputs) FORCE
 	$(call stamp)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
+	$(call openroad,5_2_route_trunks) flow/stages/trunk_route.tcl
 	$(call openroad,5_2_route) flow/stages/detail_route.tcl
 
 # Timing ECO on the routed database

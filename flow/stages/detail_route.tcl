@@ -1,18 +1,17 @@
-# Fill cells, detailed route and antenna repair
+# Detailed route of the signals around the routed clock trunks, and antenna repair
 source $::env(FLOW_DIR)/stages/common.tcl
+source $::env(FLOW_DIR)/stages/trunks.tcl
 set ::clock_tree_built 1
-load_stage 5_1_grt.odb
+load_stage 5_2_route_trunks.odb
 set_propagated_clock [all_clocks]
-if {![grt::have_routes]} {
-  utl::error FLW 701 "5_1_grt.odb holds no global route."
-}
-
-# Fill cells
-# Plain fill goes in before routing, where it is clean. Decap cells break M1.b beside some cells.
+set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+
+# Trunks held
+# A route of the signals rips up routed trunks and draws them again on the lower layers, whatever their wire
+# type, so the trunks are held as special wires. The router takes over only some changes made between two
+# routes of one session, which is why the trunks were routed in a session of their own.
+set held [hold_trunks [trunk_nets]]
 
 # Detailed route
 set route_args [list -output_drc $report_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_route_maze.log \
@@ -31,6 +30,15 @@ while {[check_antennas -report_file $report_dir/5_2_route_antennas.txt] > 0 && $
   incr rounds
 }
 utl::info FLW 702 "Antenna repair rounds after detailed routing: $rounds."
+
+# Trunks released
+# The trunks become ordinary routed nets again, so that the database, its DEF, extraction and LVS see plain
+# clock nets with their rule. Their antennas were repaired in the trunk route.
+release_trunks $held
+set antenna_nets [check_antennas -report_file $report_dir/5_2_route_antennas.txt]
+if {$antenna_nets > 0} {
+  utl::error FLW 715 "$antenna_nets nets break the antenna rule with the trunks released."
+}
 
 # Results
 # A net left open or a marker left by the router stops the stage.

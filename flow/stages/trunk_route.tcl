@@ -1,0 +1,76 @@
+# Fill cells and the detailed route of the clock trunks alone
+source $::env(FLOW_DIR)/stages/common.tcl
+source $::env(FLOW_DIR)/stages/trunks.tcl
+set ::clock_tree_built 1
+load_stage 5_1_grt.odb
+if {![grt::have_routes]} {
+  utl::error FLW 701 "5_1_grt.odb holds no global route."
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Fill cells
+# Plain fill goes in before routing, where it is clean. Decap cells break M1.b beside some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Other nets set aside
+# Routed together with the signals, the trunks get Metal2 and Metal3 jogs and runs beside their pins although
+# their guides keep to Metal4 and Metal5 (441 faults of the trunk check on the slice). Routed alone from
+# Metal4 up, every trunk gets plain via stacks down to its pins. Every other net therefore gives up its cell
+# pins and guides for this route, and a net on a port keeps only the port.
+set trunks [trunk_nets]
+if {[llength $trunks] == 0} {
+  utl::error FLW 705 "No net carries the clock rule."
+}
+set detached {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+  set pins [$net getITerms]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  lappend detached [list $net $pins [take_guides $net]]
+}
+utl::info FLW 706 "[llength $trunks] clock trunks routed alone, [llength $detached] nets set aside."
+
+# Trunk route
+# Only the lowest layer is raised. The top's global route gives a few trunks guides on TopMetal1, and the
+# router stops on a guide above its highest layer.
+set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal Metal4-$highest
+set route_args [list -output_drc $report_dir/5_2_route_trunks_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Trunk antennas
+set rounds 0
+while {[check_antennas -report_file $report_dir/5_2_route_trunks_antennas.txt] > 0 && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+set antenna_nets [check_antennas -report_file $report_dir/5_2_route_trunks_antennas.txt]
+if {$antenna_nets > 0} {
+  utl::error FLW 708 "$antenna_nets trunks break the antenna rule after $rounds repair rounds."
+}
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+  utl::error FLW 707 "The trunk route left $markers violations, see $report_dir/5_2_route_trunks_drc.rpt."
+}
+set_routing_layers -signal $lowest-$highest
+
+# Other nets back
+foreach entry $detached {
+  lassign $entry net pins guides
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  restore_guides $net $guides
+}
+write_db $build_dir/5_2_route_trunks.odb
