@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 source $::env(FLOW_DIR)/stages/common.tcl
 source $::env(FLOW_DIR)/stages/parasitics.tcl
+source $::env(FLOW_DIR)/stages/trunks.tcl
 set ::clock_tree_built 1
 
 # Rounds
@@ -184,27 +185,40 @@ foreach inst $held {
 check_placement -verbose
 
 # Nets to route again
-# A net is routed again when its pins changed, or when a cell on it moved or took another master. The clock
-# trunks are routed again whole as well: the router reads their double-width wires back at single width,
-# and on the slice of run 25 it left 38 of them open and short of minimum area on Metal4 and Metal5.
+# A net is routed again when its pins changed, or when a cell on it moved or took another master. A trunk
+# that changed is routed again with the signals, and the trunk check judges its new wire.
 set after [net_footprints]
 set touched 0
+set changed_trunks 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial]} continue
-  if {[$net getNonDefaultRule] eq "NULL" && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr changed_trunks
+  }
   incr touched
 }
-utl::info FLW 802 "$touched nets to route again."
+utl::info FLW 802 "$touched nets to route again, $changed_trunks of them trunks."
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
 # Routing of the changed nets
+# Every routed trunk is held as in the detailed route stage. Its double-width wire would otherwise be read back
+# at single width, ripped up and drawn again, and on the slice of run 25 that left 38 trunks open and short
+# of minimum area on Metal4 and Metal5.
 filler_placement $fill_cells
 global_connect
+set routed_trunks {}
+foreach net [trunk_nets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend routed_trunks $net
+  }
+}
+set held_trunks [hold_trunks $routed_trunks]
 set route_args [list -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set antenna_rounds 0
@@ -216,6 +230,7 @@ while {[check_antennas -report_file $report_dir/5_3_eco_antennas.txt] > 0 && $an
   detailed_route {*}$route_args
   incr antenna_rounds
 }
+release_trunks $held_trunks
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
   utl::error FLW 803 "The router left $markers violations after the ECO, see $report_dir/5_3_eco_drc.rpt."
