@@ -257,8 +257,10 @@ settled them:
      - The global route's clock layer range is no hard limit once the rows along the slices fill, and
        the detailed router gives trunks lower-layer jogs and runs in both levels even on clean guides.
        Holding the clock cells in place and routing the trunks ahead of the signals were tried (runs
-       26 and 27) and took some faults back, but not all.
-     - ``make check-trunks-top`` and ``make check-trunks-slice``: listed misses
+       26 and 27) and took some faults back, but not all. The routing stage now routes the trunks
+       alone and holds them as special wires while the signals are routed (run 29). That cleared the
+       slice, and the top keeps four TopMetal1 hops at bank edges that its guides ask for.
+     - ``make check-trunks-slice`` (0 faults, run 29); ``make check-trunks-top``: listed miss
    * - D5
      - A bank's ``A_DIN`` at 1.17 ns against 0.595 ns and order RAM 0's ``A_CLK`` at 1.09 ns.
      - medium

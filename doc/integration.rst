@@ -390,8 +390,9 @@ The slice is signed off. The top is not, and the following were open at its firs
      - 473 ps on 10 clock pins against 150 ps
      - run 27, sign-off
    * - clock trunks on Metal4 and Metal5 at double width and spacing
-     - 307 faults on 232 trunks of the top, 441 on 361 trunks of the slice
-     - run 27, the project's trunk check
+     - 307 faults on 232 trunks of the top, 441 on 361 trunks of the slice (run 27). With the trunks
+       held through routing the rebuilt slice has none and a copy of the top has 4 (run 29).
+     - runs 27 and 29, the project's trunk check
    * - die area
      - 7.53 mm2 against 6.5 mm2
      - run 25

@@ -19,7 +19,8 @@ the fallback that the requirements accept, at one vector every 16 cycles, and it
 **c6e376f**. Both levels are routed. The slice gave SIGNOFF PASS at commit 22785bc (run 27). The top
 was routed at fd5f836 and its first whole sign-off fails on a few timing and slew endpoints that one
 ECO round on the routed database did not close (run 27). The project's own clock trunk check fails
-at both levels, because the detailed router gives the trunks Metal2 and Metal3 jogs and runs.
+on both databases of run 27, because the detailed router gave the trunks Metal2 and Metal3 jogs and
+runs. With the trunks held through routing (run 29) a rebuilt slice passes it.
 
 Timing is at the aged slow corner `slow_1p08V_125C_aged` for setup and at `fast_1p32V_m40C` for
 hold, with scan flops, clock gates, 5% derates, 260/50 ps uncertainty and sign-off's extracted
@@ -38,7 +39,7 @@ passed 12 of 12 steps.
 | static IR drop | 0.5% (of 3%) | 0.079% (0.95 mV) | run 27 |
 | outline | near square, at most 648,000 um2 | 804.00 x 805.14 um, 647,333 um2 | run 27 |
 | utilization | 58% | 58.1% placed, 64.7% after the tree and routing | `make check-slice`, run 27 |
-| clock trunks on Metal4/Metal5 | every trunk | 441 faults on 361 trunks (Metal2 and Metal3 jogs and runs) | `make check-trunks-slice`, run 27 |
+| clock trunks on Metal4/Metal5 | every trunk | 441 faults on 361 trunks (Metal2 and Metal3 jogs and runs), 0 on the rebuild with held trunks | `make check-trunks-slice`, runs 27 and 29 |
 | scan shift, four-state simulation | pass | both pass on the routed netlist | run 27 |
 | cells at synthesis | about 16,000 | 19,107 logic cells, 2,773 flops; 15,821 area-mapped | c6e376f |
 | power (workload, typical) | | 23.85 mW | run 27 |
@@ -60,7 +61,7 @@ passed 12 of 12 steps.
 | outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 27 |
 | own-logic utilization | 50% | 19.3% of the free rows at placement | `make check-top`, run 24 |
 | slice channels | 40 um at most | 39.84 um | `make check-final-top`, run 27 |
-| clock trunks on Metal4/Metal5 | every trunk | 307 faults on 232 trunks | `make check-trunks-top`, run 27 |
+| clock trunks on Metal4/Metal5 | every trunk | 307 faults on 232 trunks, 4 on a copy routed with held trunks | `make check-trunks-top`, runs 27 and 29 |
 | scan shift, four-state simulation | pass | 12 of 12 chains, 17 of 17 control outputs | run 27 |
 | hand-off views and their checks | pass | 7 checks pass, 4 planted faults caught | `make handoff`, run 27 |
 | own cells at synthesis | about 10,000 | 7,279 logic cells, 2,647 flops | c6e376f |
@@ -87,8 +88,10 @@ Open, each with a row in `signoff/pending`:
 * The record of the top's sign-off figures (`runs/signoff.csv`) still holds the two-lane top until a
   whole run of the one-lane top closes and is recorded.
 * Clock trunks at both levels. The router's jogs and runs on Metal2 and Metal3 beside the trunks'
-  pins fail the check. Routing the trunks ahead of the signals gives clean trunks until the signal
-  route rips some of them up (run 27).
+  pins fail the check in run 27. The routing stage now routes the trunks alone and holds them as
+  special wires while the signals are routed (run 29). The rebuilt slice passes, and a copy of the
+  top keeps 4 faults on TopMetal1 hops at bank edges that come from its global route. Neither
+  database is signed off yet.
 * The top's outline is 7.53 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
   top, and the quad arrangement nearest the goal did not route (run 25).
 * The top's own logic fills 19.3% of its free rows against 50%, for the same reason.
