@@ -52,7 +52,7 @@ step longlife make -s longlife NUM_THREADS=$threads
 # its own checks then run beside the top's build, at half the threads each.
 step slice_layout make final-slice views-slice NUM_THREADS=$threads
 (
-  step slice_signoff signoff_step $release/vfe_slice.log signoff/vfe_slice.toml
+  step slice_signoff signoff_step $release/vfe_slice.log signoff/vfe_slice.toml --record
   step slice_release signoff_step $release/vfe_slice_release.log signoff/vfe_slice.toml --release \
     --out build/signoff-release/vfe_slice
   own_checks slice $half
@@ -75,7 +75,7 @@ cat $release/slice_checks.log
   step handoff make handoff NUM_THREADS=$half
 ) > $release/top_checks.log 2>&1 &
 top_checks=$!
-step top_signoff signoff_step $release/vfe_top.log signoff/vfe_top.toml
+step top_signoff signoff_step $release/vfe_top.log signoff/vfe_top.toml --record
 wait $top_checks
 cat $release/top_checks.log
 
