@@ -118,10 +118,49 @@ The four faults left are TopMetal1 hops of 14 to 41 um at the edges of the banks
 ``gen_row[2]`` and ``gen_row[3]`` (``clknet_1_0_0_clk_core``, ``clk_core_tap_37``,
 ``clknet_0_u_chan2.u_write_gate.gated_clk`` and ``clknet_6_50_0_clk_core_regs``). The global route
 gives these trunks five guides on TopMetal1, and the trunk route keeps TopMetal1 in its range because
-the router stops on a guide above its highest layer. They have to be taken out at global route.
+the router stops on a guide above its highest layer. A trunk route held to Metal4 and Metal5, with the
+five guides moved down to Metal4, did not converge. It stayed between 3 and 7 violations for 60
+iterations and ended with 6 shorts, each a vertical trunk across a Metal5 supply stripe where the bank
+takes Metal4:
+
+.. code-block:: text
+
+   violation type: Short
+      srcs: net:VSS net:clknet_0_u_chan2.u_write_gate.gated_clk
+      bbox = (1339.6800, 1432.0600) - (1340.0800, 1434.0600) on Layer Metal5
+
+So these crossings can only be taken out at global route, by leading the trunks around the stripes.
+
+The three ECO rounds and the final stage were run on the same copy, by hand, as the make rule runs
+them. Every round held the 267 trunks (282, 6 and 2 nets routed again, none of them a trunk), and each
+route ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top at 6_final
+     - reference (top-close build)
+     - trunks held
+   * - trunk check
+     - 366 faults (layer 366)
+     - 4 faults (layer 4)
+   * - setup after the last ECO round
+     - +0.031 ns
+     - -0.025 ns, one endpoint (``gen_slice[0].u_slice/lane_data[20]``)
+   * - hold after the last ECO round, fast corner and slow corner
+     - +0.031 ns, +0.086 ns
+     - +0.032 ns, +0.115 ns
+   * - electrical violations
+     - 1
+     - 2 (``u_order_ram0.u_sram`` ``A_CLK`` and ``B_CLK`` at 0.44 and 0.45 ns against 0.38 ns)
+
+The setup miss is the crossbar path into slice 0 of run 27. The clock latencies of the top move by
+30 to 60 ps with the new trunk wiring, and the ECO rounds did not take that back.
 
 Not checked
 -----------
 
-Sign-off was not run on either level. The top's figures come from a copy routed outside make, and its
-ECO rounds and final stage are not part of this record.
+Sign-off was not run on either level. The top's figures come from a copy routed outside make, on the
+top-close build's slice views, so ``make check-trunks-top`` was not run as such (the check was run by
+hand on the copy's databases). The ECO's route was exercised on the slice only in the copy with the
+early exit taken out.

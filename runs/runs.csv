@@ -41,3 +41,4 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 27_both_levels_routed,2026-12-21,fd5f836,vfe_top,5_3_eco,-0.015,,0.037,0,,,third ECO round by hand (251 nets); 11 electrical violations left (two clock leaves with 12 loads; six bank address pins at 0.60 to 0.62 ns; one B_DOUT at 70 fF; two data nets at 1.37 ns); not signed off
 29_trunks_held_in_routing,2026-12-21,314d935,vfe_slice,6_final,0.671,0.000,0.018,,0,396900,trunks routed alone then held as special wires through the signal route; trunk check 0 faults (run 27: 441); hold 5 ps below the unheld route; ECO copied the database; not signed off
 29_trunks_held_in_routing,2026-12-21,314d935,vfe_top,5_2_route,-0.165,-0.383,-0.125,,0,,copy of the top-close global route routed by hand at 4 threads; trunk check 4 faults (TopMetal1 hops at bank edges from the guides) against 342 unheld
+29_trunks_held_in_routing,2026-12-21,314d935,vfe_top,6_final,-0.025,-0.025,0.032,,0,,same copy through three ECO rounds and the final stage by hand; every round held the trunks; trunk check 4 faults against 366 unheld; setup miss on the crossbar into slice 0; 2 electrical (order RAM 0 clock pins)
