@@ -240,8 +240,10 @@ settled them:
      - The 2.53 ns came from the view written at the slice's global route. The routed slice's view
        gives 1.29 to 1.69 ns, and the top's tree is built against it. The slice's tree stands as
        built (specification, Clock tree), because a shorter one needs fewer clock gates, which the RTL
-       fixes, and the derate costs about 0.08 ns on a crossing.
-     - routed slice's views (run 27)
+       fixes, and the derate costs about 0.08 ns on a crossing. The top drives the four slice clock
+       pins by a balanced spine of its own, since the tree builder's nets to them crossed the slice
+       row and gave 0.79 and 0.93 ns of transition at two pins (run 28).
+     - routed slice's views (run 27); slice clock pins at 0.061 ns (run 28, f743cfe)
    * - D3
      - Run 21's top drop of 3.92% came from rail vias that pdngen dropped beside the macros' 10 um
        grid halo, leaving the outer rails of two strips 5 vias over 4.09 mm.
@@ -266,9 +268,10 @@ settled them:
      - medium
      - The bank input's driver sits in the single row between bank rows 1 and 2, which faces no bank
        pin, and the order RAM's clock tap fed 1 mm of unbuffered clock wire. Blocking that row did not
-       route, and taps with a buffer beside every SRAM clock pin cleared the clock pin but added
-       off-layer trunks, so neither is in the flow. The routed-database ECO repairs what remains.
-     - top sign-off, electrical check (run 27)
+       route, so the routed-database ECO buffers every SRAM input that the extraction finds over its
+       limit (78e948c). Every tap buffer now stands beside its SRAM clock pin, and the long wire to it
+       runs as a trunk, which the routing stage holds on Metal4 and Metal5 (runs 28 and 29).
+     - top sign-off, electrical check (runs 27, 28 and 30)
    * - D6
      - Hold at the order RAM and bank inputs follows from clocking the SRAMs 0.8 ns early.
      - low

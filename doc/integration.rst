@@ -142,8 +142,9 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The core clock enters on the west edge and is spread by an H-tree over the top's registers and a
-second tree over the four slices' clock pins. The register tree is delayed so that the slices' flops,
-2.53 ns behind their clock pin by the slice's aged view, meet the top's registers. The SRAM clock pins
+balanced spine over the four slices' clock pins. The register tree is delayed so that the slices'
+flops, 1.29 to 1.69 ns behind their clock pin by the routed slice's aged view, meet the top's
+registers. The SRAM clock pins
 are tapped from the ungated tree 0.8 ns ahead of the median register within 400 um, and each clock
 gate is tapped where its subtree ends at the median of the registers around it. The chip only has to
 deliver each clock to its pin, and the insertion delays below are what its own tree must balance

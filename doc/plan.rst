@@ -806,7 +806,15 @@ gives 1.69 ns at most (run 27). We keep the tree as it is. A shallower tree need
 the RTL fixes, and the 5% derate on the part of a crossing's clock paths that the top and the slice
 do not share costs about 0.08 ns.
 
-Two kinds of sink are then placed on the tree by ``flow/vfe_top/clock.tcl``, because the tree builder
+The tree builder's own tree over the four slice clock pins kept its arrival but not its shape: two
+16x buffers each drove a net across the slice row, up to 2 mm, and the slices' clock pins saw 0.79
+and 0.93 ns of transition (run 28). ``flow/vfe_top/clock.tcl`` therefore drives the slice pins by a
+spine of its own in the channel north of the slice row. A root buffer between the two middle slices
+drives one buffer between each pair, and each of those drives one buffer beside each slice pin, so
+every branch has the same length and the pins see about 0.06 ns. The spine's root is tapped from the
+tree at the arrival the tree builder gave the slices, less the spine's own delay.
+
+Further sinks are then placed on the tree by ``flow/vfe_top/clock.tcl``, because the tree builder
 handles them badly. It balances the SRAMs with the slices' internal latency and clocked the banks
 up to 1.3 ns after their channel registers, so their clock pins are left out of the tree. Each is
 then given a buffer fed from the ungated tree at an arrival 0.8 ns ahead of the median register
@@ -814,8 +822,17 @@ within 400 um. This adds to the read path's margin and to the hold margin at the
 the bank addresses and write data have several ns to spare. The tree builder also hangs the clock
 gates on the slices' tree, which put the channels' write-data registers 2.8 ns ahead of the other
 channel registers. Each gate is therefore tapped from the ungated tree where its own subtree ends at
-the median of the registers around it. The chosen taps and the arrivals reached are listed in
+the median of the registers around it. The crossbar's select registers, which launch the longest
+one-cycle paths into the slices, are tapped 0.4 ns ahead of their leaf in the same way. Every tap
+buffer stands beside its sink, so that a far tap's long wire feeds a buffer and runs as a trunk on
+Metal4 and Metal5. A tap is sought by the delay that its buffer and wire add, 0.17 ns plus 0.3 ns per
+mm at the aged slow corner (run 28). The chosen taps and the arrivals reached are listed in
 ``reports/4_cts_taps.txt``.
+
+Leaves must meet 150 ps of transition at the typical corner, which a leaf wire of a few hundred um
+already misses. A leaf whose registers and buffer spread over more than 150 um is cut into groups of
+neighbouring registers. The group nearest the buffer keeps it, and the buffer moves among those
+registers, and every other group gets a copy of the buffer, fed from the same net.
 
 Sizes and margins
 -----------------

@@ -42,3 +42,7 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 29_trunks_held_in_routing,2026-12-21,314d935,vfe_slice,6_final,0.671,0.000,0.018,,0,396900,trunks routed alone then held as special wires through the signal route; trunk check 0 faults (run 27: 441); hold 5 ps below the unheld route; ECO copied the database; not signed off
 29_trunks_held_in_routing,2026-12-21,314d935,vfe_top,5_2_route,-0.165,-0.383,-0.125,,0,,copy of the top-close global route routed by hand at 4 threads; trunk check 4 faults (TopMetal1 hops at bank edges from the guides) against 342 unheld
 29_trunks_held_in_routing,2026-12-21,314d935,vfe_top,6_final,-0.025,-0.025,0.032,,0,,same copy through three ECO rounds and the final stage by hand; every round held the trunks; trunk check 4 faults against 366 unheld; setup miss on the crossbar into slice 0; 2 electrical (order RAM 0 clock pins)
+28_rebuilt_levels_and_top_clock,2026-12-21,78e948c,vfe_slice,signoff,0.593,0.000,0.060,0,0,396905,rebuilt from an empty build folder in 11.5 min at 8 threads; same figures as run 27; SIGNOFF PASS (28 checks) in 5.5 min
+28_rebuilt_levels_and_top_clock,2026-12-21,78e948c,vfe_top,5_1_grt,-0.085,-0.258,-0.25,0,,,wire RC of Metal5 and TopMetal1 from the extraction; 10 slew and fanout pins (two nets with 16 and 9 antenna diodes)
+28_rebuilt_levels_and_top_clock,2026-12-21,78e948c,vfe_top,signoff,0.070,0.000,0.051,0,0,411570,three ECO rounds; FAIL (24 checks pass, DRC 0): setup and hold pass; order RAM 0 B_CLK 0.664 ns; port skew 0.679 ns (scan head parity_count[31]); 11 clock pins over 150 ps at typical; LVS and levels on a slice GDS rewritten after its sign-off; slice clock pins 0.79 and 0.93 ns
+28_rebuilt_levels_and_top_clock,2026-12-21,f743cfe,vfe_top,5_3_eco,0.051,0.000,0.035,0,,,slice clock spine and tap delay by distance; GRT -0.038 ns; 0 electrical after three ECO rounds; slice clock pins 0.061 ns; 14 clock pins over 150 ps at typical; not signed off

@@ -60,9 +60,20 @@ step slice_layout make final-slice views-slice NUM_THREADS=$threads
 slice_checks=$!
 
 # Top
+# Without a routed top every later step would start the top's build again, so they are failed unrun.
 step top_layout make final-top views-top NUM_THREADS=$threads
 wait $slice_checks
 cat $release/slice_checks.log
+if grep -q '^FAIL top_layout' $results; then
+  for name in top_release trunks_top trunks_faults_top targets_top scan_shift_top four_state_top flat_timing ir_total \
+      rail_vias handoff top_signoff targets_faults scan_shift_faults four_state_faults flat_timing_faults \
+      ir_total_faults rail_vias_faults lock; do
+    echo "FAIL $name 0 not run: no routed top" >> $results
+  done
+  grep '^FAIL' $results | sed 's/^FAIL \([^ ]*\).*/failed: \1/'
+  echo "$(grep -c '^pass' $results) passed, $(grep -c '^FAIL' $results) failed"
+  exit 1
+fi
 
 # The release run and the own checks go beside the top's sign-off.
 (

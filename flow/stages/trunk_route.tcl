@@ -36,6 +36,35 @@ foreach net [$block getNets] {
 }
 utl::info FLW 706 "[llength $trunks] clock trunks routed alone, [llength $detached] nets set aside."
 
+# Pins of hardened blocks
+# Set aside, a block's pin left its way in free to the trunk route, and a trunk took the Metal4 track beside a
+# slice pin at the slice's edge. With the trunk held at its double spacing, the signal route then had no way
+# into the pin (3 shorts, run 30). Each set-aside pin of a block is covered for this route by an obstruction
+# 1 um wider than the pin on every side, which keeps its own track and its neighbours free.
+set cover_margin [ord::microns_to_dbu 1.0]
+set pin_covers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} continue
+    set box [$iterm getBBox]
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && $layer ni $layers} {
+          lappend layers $layer
+        }
+      }
+    }
+    foreach layer $layers {
+      lappend pin_covers [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $cover_margin}] \
+        [expr {[$box yMin] - $cover_margin}] [expr {[$box xMax] + $cover_margin}] [expr {[$box yMax] + $cover_margin}]]
+    }
+  }
+}
+utl::info FLW 709 "[llength $pin_covers] block pin shapes covered for the trunk route."
+
 # Trunk route
 # Only the lowest layer is raised. The top's global route gives a few trunks guides on TopMetal1, and the
 # router stops on a guide above its highest layer.
@@ -64,6 +93,9 @@ if {$markers > 0} {
   utl::error FLW 707 "The trunk route left $markers violations, see $report_dir/5_2_route_trunks_drc.rpt."
 }
 set_routing_layers -signal $lowest-$highest
+foreach cover $pin_covers {
+  odb::dbObstruction_destroy $cover
+}
 
 # Other nets back
 foreach entry $detached {
