@@ -16,85 +16,85 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 The slice is **signed off** and the top is **not signed off**. The block has one lane per slice,
 the fallback that the requirements accept, at one vector every 16 cycles, and its RTL is frozen at
-**c6e376f**. Both levels are routed. The slice gave SIGNOFF PASS at commit 22785bc (run 27). The top
-was routed at fd5f836 and its first whole sign-off fails on a few timing and slew endpoints that one
-ECO round on the routed database did not close (run 27). The project's own clock trunk check fails
-on both databases of run 27, because the detailed router gave the trunks Metal2 and Metal3 jogs and
-runs. With the trunks held through routing (run 29) a rebuilt slice passes it.
+**c6e376f**. The release build (`make signoff` from a fresh clone with an empty `build/`, run 30) gave
+the slice SIGNOFF PASS at c8294ee, with the release bars as well, and its clock trunks pass the
+project's trunk check without exception. That build's top stopped at detailed routing on three
+shorts beside a slice pin, which the trunk route's pin covers of 2c740af remove. The release build is
+being run again at 2c740af. The last signed-off run of the top (run 28, 78e948c) met setup and hold
+at every corner and failed on one SRAM clock pin's transition, one port register's clock skew, 11
+register clock pins over 150 ps at the typical corner, and LVS and levels on a slice GDS rewritten
+after its sign-off. The fixes of all four are in 2c740af.
 
 Timing is at the aged slow corner `slow_1p08V_125C_aged` for setup and at `fast_1p32V_m40C` for
 hold, with scan flops, clock gates, 5% derates, 260/50 ps uncertainty and sign-off's extracted
-parasitics. Slice figures come from `signoff run signoff/vfe_slice.toml` on the slice built with
-`make final-slice NUM_THREADS=8` (22785bc), top figures from `signoff run signoff/vfe_top.toml` on
-the top built with `make final-top NUM_THREADS=4` (fd5f836), and function figures from CI at 1d84691, where CI
-passed 12 of 12 steps.
+parasitics. Slice figures come from `signoff run signoff/vfe_slice.toml` in the release build at
+c8294ee (`make signoff NUM_THREADS=8`, run 30), top figures from `signoff run signoff/vfe_top.toml`
+on the top built at 78e948c with `make final-top NUM_THREADS=8` (run 28), and function figures from
+CI at 13c2215, where CI passed 12 of 12 steps.
 
 | slice target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | run 27, 22785bc |
-| setup slack | 0 or better | +0.593 ns | run 27 |
-| hold slack | 0 or better | +0.060 ns (fast corner) | run 27 |
-| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 27 |
-| DRC, LVS | clean | 0 violations, LVS pass | run 27 |
-| static IR drop | 0.5% (of 3%) | 0.079% (0.95 mV) | run 27 |
-| outline | near square, at most 648,000 um2 | 804.00 x 805.14 um, 647,333 um2 | run 27 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 30, c8294ee |
+| setup slack | 0 or better | +0.639 ns | run 30 |
+| hold slack | 0 or better | +0.055 ns (fast corner) | run 30 |
+| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 30 |
+| DRC, LVS | clean | 0 violations, LVS pass | run 30 |
+| static IR drop | 0.5% (of 3%) | 0.079% (0.94 mV) | run 30 |
+| outline | near square, at most 648,000 um2 | 804.00 x 805.14 um, 647,333 um2 | run 30 |
 | utilization | 58% | 58.1% placed, 64.7% after the tree and routing | `make check-slice`, run 27 |
-| clock trunks on Metal4/Metal5 | every trunk | 441 faults on 361 trunks (Metal2 and Metal3 jogs and runs), 0 on the rebuild with held trunks | `make check-trunks-slice`, runs 27 and 29 |
-| scan shift, four-state simulation | pass | both pass on the routed netlist | run 27 |
+| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 361 trunks | `make check-trunks-slice`, run 30 |
+| scan shift, four-state simulation | pass | both pass on the routed netlist | run 30 |
 | cells at synthesis | about 16,000 | 19,107 logic cells, 2,773 flops; 15,821 area-mapped | c6e376f |
-| power (workload, typical) | | 23.85 mW | run 27 |
+| power (workload, typical) | | 23.84 mW | run 30 |
 | coverage | 90% lines and branches | 98.9% lines, 97.9% branches | run 27 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | run 27 |
 
 | top target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL: 26 checks pass; slack, electrical, clocks, the die-area goal and the record fail | run 27, fd5f836 |
-| setup slack | 0 or better | -0.247 ns on 2 of 6,874 endpoints, the crossbar into slice 0 | run 27 |
-| hold slack | 0 or better | -0.078 ns on 3 endpoints, the reorder pointers (fast corner) | run 27 |
-| slew, capacitance | 1.2 ns data, SRAM pins 0.595 ns | 12 slew pins (worst 1.42 ns) and 1 capacitance pin at the slow corner, 2 SRAM address pins at the fast one | run 27 |
-| clock slew | 150 ps at typical | 473 ps on 10 of 2,647 clock pins | run 27 |
-| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS pass, routing and antennas pass | run 27 |
-| equivalence, gate-level simulation, crossings | pass | pass | run 27 |
-| slices signed off (levels) | the slice's whole run passes | pass on the signed-off slice's GDS and RTL | run 27 |
+| sign-off | SIGNOFF PASS | FAIL: 24 checks pass; clocks, electrical (one pin), LVS and levels, the die-area goal and stale pending rows fail | run 28, 78e948c |
+| setup slack | 0 or better | +0.070 ns | run 28 |
+| hold slack | 0 or better | +0.051 ns (fast corner) | run 28 |
+| slew, capacitance | 1.2 ns data, SRAM pins 0.595 ns | order RAM 0's `B_CLK` at 0.664 ns, no other pin | run 28 |
+| clock slew | 150 ps at typical | 548 ps on 11 of 2,647 register clock pins | run 28 |
+| clock skew at port registers | 0.5 ns | 0.679 ns at one scan-chain head | run 28 |
+| DRC, routing, antennas | clean | 0 DRC violations, routing and antennas pass | run 28 |
+| LVS, levels | pass | not judged: the slice's GDS was rewritten after its sign-off | run 28 |
+| equivalence, gate-level simulation, crossings | pass | pass | run 28 |
 | static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.17% VDD, 0.16% VSS; with the slice 2.98 mV VDD, 2.55 mV VSS | run 27, `make ir-total` |
-| flat timing with the slices' netlists and SPEF | every endpoint met | setup -0.225 ns on the same 2 crossing endpoints; hold -0.125 ns on 5 top endpoints and -0.001 ns inside slice 2 at the fast corner; hold at the slow corner passes | `make flat-timing`, run 27 |
-| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 27 |
+| flat timing with the slices' netlists and SPEF | every endpoint met | setup -0.225 ns on 2 crossing endpoints; hold -0.125 ns at the fast corner | `make flat-timing`, run 27 |
+| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 28 |
 | own-logic utilization | 50% | 19.3% of the free rows at placement | `make check-top`, run 24 |
 | slice channels | 40 um at most | 39.84 um | `make check-final-top`, run 27 |
-| clock trunks on Metal4/Metal5 | every trunk | 307 faults on 232 trunks, 4 on a copy routed with held trunks | `make check-trunks-top`, runs 27 and 29 |
+| clock trunks on Metal4/Metal5 | every trunk | 4 faults on a copy routed with the trunks held (307 in run 27) | run 29 |
 | scan shift, four-state simulation | pass | 12 of 12 chains, 17 of 17 control outputs | run 27 |
 | hand-off views and their checks | pass | 7 checks pass, 4 planted faults caught | `make handoff`, run 27 |
 | own cells at synthesis | about 10,000 | 7,279 logic cells, 2,647 flops | c6e376f |
-| power (workload, typical) | | 136.1 mW with the four slices | run 27 |
+| power (workload, typical) | | 42.3 mW of its own logic and SRAMs, 137.7 mW with the four slices | run 28 |
 
 | design target | specification | measured | source |
 |---|---|---|---|
 | lanes per slice | 2 (1 accepted) | 1 | `vfe_pkg` |
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
-| bench | every run passes | 12 of 12 runs on RTL | CI, 1d84691 |
+| bench | every run passes | 12 of 12 runs on RTL | CI, 13c2215 |
 
-Closed: the slice, signed off with every check passing; the specification, model, bench and review
-tables (C1 to C5, D1 to D7); the top's outline study (run 25), its grid drop (0.17% against the 3.92%
-of run 21) and its status-counter setup at global route (run 26); the routed-database ECO stage; the
-hand-off views with their own checks; and CI.
+Closed: the slice, signed off with every check passing, its trunks included; the specification,
+model, bench and review tables (C1 to C5, D1 to D7); the top's outline study (run 25), its grid drop
+(0.17% against the 3.92% of run 21); the top's setup and hold after routing (run 28); the
+routed-database ECO stage; the hand-off views with their own checks; and CI.
 
-Open, each with a row in `signoff/pending`:
+Open, each with a row in `signoff/pending` where it still fails:
 
-* Top timing and slews after routing. One ECO round leaves setup at the crossbar into slice 0, hold at
-  the reorder pointers, twelve slew pins and ten slow clock pins, and flat timing shows the same
-  paths. A second round by hand reached -0.014 ns setup and +0.020 ns hold with 12 electrical
-  violations, so the ECO stage now runs up to three rounds. That flow, the counters' useful skew of
-  run 26 and the SRAM taps tried there are not yet in a signed-off build.
-* The record of the top's sign-off figures (`runs/signoff.csv`) still holds the two-lane top until a
-  whole run of the one-lane top closes and is recorded.
-* Clock trunks at both levels. The router's jogs and runs on Metal2 and Metal3 beside the trunks'
-  pins fail the check in run 27. The routing stage now routes the trunks alone and holds them as
-  special wires while the signals are routed (run 29). The rebuilt slice passes, and a copy of the
-  top keeps 4 faults on TopMetal1 hops at bank edges that come from its global route. Neither
-  database is signed off yet.
+* The top's sign-off. Run 28's misses were fixed at their causes in 3460a18 and 2c740af (slice clock
+  spine, leaf buffers moved among their registers, tap buffers beside their sinks, the counters'
+  skew at 0.35 ns, GDS without time stamps), and the release build at 2c740af is the first top
+  built with all of them.
+* Clock trunks of the top. Held through routing, a copy of the top keeps 4 TopMetal1 hops over Metal5
+  supply stripes at bank edges, which its global route asks for (run 29).
 * The top's outline is 7.53 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
   top, and the quad arrangement nearest the goal did not route (run 25).
 * The top's own logic fills 19.3% of its free rows against 50%, for the same reason.
+* Flat timing of run 27 missed on the crossbar into slice 0 and on the reorder pointers, and has not
+  been run on a newer top.
 * The slice is 19% above its stated 16,000 cells with the flow's delay mapping.
 * Surviving mutants, within the bars: in the slice, the result buffer's spare entry, which the top
   never fills, and `power_done` without reset; in the top, `lane_start` never issued (the lane's own
