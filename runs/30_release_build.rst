@@ -46,3 +46,46 @@ a failed top layout without running it.
 The trunk route now covers each set-aside pin of a block (slices and SRAMs) with an obstruction that
 keeps the layer's spacing around it, and takes the obstructions out again before the signals are
 routed. On a copy of this run's global route the trunk route covered 7,784 pin shapes and ended clean.
+
+Second attempt, 2c740af
+-----------------------
+
+``make signoff NUM_THREADS=8`` was started again from a fresh clone with an empty ``build/`` at 2c740af.
+The slice took 10.3 minutes and came out as in the first attempt, to the figure. The top took 27.7
+minutes from synthesis to its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, 2c740af
+     - global route
+     - routed, sign-off's C
+     - ECO round 1
+     - ECO rounds 2 and 3
+   * - worst setup slack
+     - +0.011 ns
+     - +0.147 ns
+     - +0.145 ns
+     - nothing to repair
+   * - worst hold slack, fast and slow
+     - -0.02 ns (fast)
+     - -0.157 ns, -0.182 ns
+     - +0.031 ns, +0.113 ns
+     -
+   * - slew, capacitance, fanout
+     - 0
+     - 11
+     - 0
+     -
+
+The ECO round routed 102 nets again and none of the 259 trunks, which it held through its route. The
+trunk check passed on both routed databases:
+
+.. code-block:: text
+
+   vfe_top   trunk_nets 257   low_wire_jogs 0   low_wire_runs 0   nearest_neighbour_um wires:0.44 supply:0.43 pins:0.53
+             faults 0 (rule 0, layer 0, width 0, spacing 0, route 0)
+   vfe_slice trunk_nets 361   faults 0 (rule 0, layer 0, width 0, spacing 0, route 0)
+
+The four TopMetal1 hops of run 29 did not come back: this global route gave no trunk a guide on
+TopMetal1 at a bank edge.

@@ -75,18 +75,19 @@ if grep -q '^FAIL top_layout' $results; then
   exit 1
 fi
 
-# The release run and the own checks go beside the top's sign-off.
+# The release run and the own checks on the layout go beside the top's sign-off. Flat timing and the drop of
+# both levels read the sign-off's own netlists, parasitics and report, so they follow it.
 (
   step top_release signoff_step $release/vfe_top_release.log signoff/vfe_top.toml --release \
     --out build/signoff-release/vfe_top
   own_checks top $half
-  step flat_timing make flat-timing NUM_THREADS=$half
-  step ir_total make ir-total
   step rail_vias make check-rail-vias-top NUM_THREADS=$half
   step handoff make handoff NUM_THREADS=$half
 ) > $release/top_checks.log 2>&1 &
 top_checks=$!
 step top_signoff signoff_step $release/vfe_top.log signoff/vfe_top.toml --record
+step flat_timing make flat-timing NUM_THREADS=$half
+step ir_total make ir-total
 wait $top_checks
 cat $release/top_checks.log
 

@@ -72,19 +72,25 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 # over 0.595 ns, a bank output over its load limit and two long data nets over 1.2 ns (run 27). Each pin that
 # the extraction finds over its slew or load limit is buffered in place first. A driver gets an 8x buffer
 # beside it that takes all its loads, and a load pin gets a 4x buffer among the loads within 60 um of it.
+# A block may ask for pins within eco_pin_margin of their limit as well, because the final stage's extraction
+# of the finished layout can read a pin a few percent higher (a bank output at 64.88 fF against 64 fF at the
+# top's sign-off, run 30). Antenna diodes are left on their nets.
 proc buffer_electrical_violators {} {
   set block [ord::get_db_block]
+  set margin [expr {[info exists ::eco_pin_margin] ? $::eco_pin_margin : 0.0}]
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  report_check_types -max_slew -max_capacitance -max_count 500 -digits 5 -no_line_splits
   set listing [sta::redirect_string_end]
   set names {}
   set unparsed 0
   foreach line [split $listing \n] {
-    if {![string match *(VIOLATED)* $line]} continue
-    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
-      lappend names $name
-    } else {
+    if {![regexp {\((VIOLATED|MET)\)$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)$} $line -> name limit slack]} {
       incr unparsed
+      continue
+    }
+    if {$slack < $margin * $limit} {
+      lappend names $name
     }
   }
   if {$unparsed > 0} {
@@ -95,6 +101,7 @@ proc buffer_electrical_violators {} {
   set loads {}
   foreach name [lsort -unique $names] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[$iterm isOutputSignal]} {
@@ -121,6 +128,7 @@ proc buffer_electrical_violators {} {
       set group {}
       foreach load [$net getITerms] {
         if {![$load isInputSignal] || [dict exists $moved $load]} continue
+        if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
         set other [$load getBBox]
         if {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin]) <= $reach} {
           lappend group $load

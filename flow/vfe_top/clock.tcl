@@ -60,71 +60,6 @@ proc local_median {registers x y radius} {
   return [median $near]
 }
 
-# Useful skew at the status counters
-# The top bytes of the 32-bit status counters u_cfg.tiles_count and u_cfg.parity_count end a ripple carry of
-# fourteen gates that the placement spreads over 600 um of the south strip, under the slices' buses. It takes
-# 7.3 ns at placement and 8.4 ns on the global route's parasitics, and missed by 0.38 ns there (run 24), while
-# launch and capture are clocked within 0.02 ns of each other once the common path is credited. Those bits
-# launch only into their own carry and the AHB snapshot, with more than 2.5 ns to spare, so their clock is taken
-# late_skew later than their leaf, by a chain of 4x buffers beside them. At 0.6 ns the counters kept 0.94 ns
-# of setup slack after routing, but parity_count[31], the head of a scan chain, stood 0.68 ns from the mean
-# clock arrival of the port registers against sign-off's 0.5 ns (run 28), so the skew is 0.35 ns.
-set ::late_register_pattern {^u_cfg\.(tiles|parity)_count\[(\d+)\]_reg$}
-set ::late_register_lsb 24
-set ::late_skew 0.35
-
-proc skew_late_registers {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
-  estimate_parasitics -placement
-  set groups [dict create]
-  foreach inst [$block getInsts] {
-    if {![regexp $::late_register_pattern [string map {\\ {}} [$inst getName]] -> kind bit]} continue
-    if {$bit < $::late_register_lsb} continue
-    set clock [$inst findITerm CLK]
-    dict lappend groups [[$clock getNet] getName] $clock
-  }
-  set report [open $::report_dir/4_cts_taps.txt a]
-  puts $report "\n[format "%-60s %8s %8s %8s %6s" "late registers on" registers before after stages]"
-  set count 0
-  dict for {net_name pins} $groups {
-    set first "[[[lindex $pins 0] getInst] getName]/CLK"
-    set before [arrival $first]
-    set x 0
-    set y 0
-    foreach pin $pins {
-      set x [expr {$x + [[$pin getBBox] xMin]}]
-      set y [expr {$y + [[$pin getBBox] yMin]}]
-    }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-    set input [$block findNet $net_name]
-    set stages 0
-    set after $before
-    while {$after < $before + $::late_skew && $stages < 8} {
-      set cell [odb::dbInst_create $block $master "clkbuf_late_${count}_$stages"]
-      set net [odb::dbNet_create $block "clk_core_late_${count}_$stages"]
-      $net setSigType CLOCK
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $input
-      [$cell findITerm X] connect $net
-      foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-      }
-      set input $net
-      incr stages
-      estimate_parasitics -placement
-      set after [arrival $first]
-    }
-    puts $report [format "%-60s %8d %8.3f %8.3f %6d" $net_name [llength $pins] $before $after $stages]
-    incr count
-  }
-  close $report
-  utl::info FLW 514 "[dict size $groups] groups of late registers clocked about $::late_skew ns after their leaves."
-}
-
 # Long leaves
 # The tree builder leaves some leaves of the channels' write gates spread along a whole bank row, up to
 # 1.1 mm across for 8 registers (run 27). The routing stage then puts antenna diodes on such a leaf, and the
@@ -132,18 +67,21 @@ proc skew_late_registers {} {
 # their registers, which gave 0.63 ns at typical after routing (run 28). A leaf whose registers and buffer
 # span more than leaf_span is cut into groups of neighbouring registers from west to east. The group nearest
 # the leaf buffer keeps it, and the buffer moves among its registers. Every other group gets a copy of the
-# buffer, fed from the same net and placed among its registers.
+# buffer, fed from the same net and placed among its registers. The tree builder also hangs a few registers
+# straight on branch nets beside leaf buffers, up to 900 um from the branch buffer, and 11 of them were over
+# 150 ps at typical (run 30). Such registers, where they stand farther than leaf_span from the branch buffer,
+# get copies of it among them in the same way, and the branch buffer stays where it is.
 set ::leaf_span 150
 
 proc split_long_leaves {} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $::leaf_span]
   set copies 0
-  set leaves 0
+  set nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
-    set sinks {}
+    set registers {}
     set leaf 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -155,21 +93,23 @@ proc split_long_leaves {} {
       set master [$inst getMaster]
       if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL" || [string match sg13g2_buf_* [$master getName]]} {
         set leaf 0
+        continue
       }
-      lappend sinks $iterm
+      lappend registers $iterm
     }
-    if {!$leaf || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    if {[span [concat $sinks [list [$driver findITerm X]]]] <= $limit} continue
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $registers] == 0} continue
+    set output [$driver findITerm X]
+    if {[span [concat $registers [list $output]]] <= $limit} continue
 
-    set sinks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $sinks]
+    set registers [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $registers]
     set groups {}
     set group {}
-    foreach sink $sinks {
-      if {[llength $group] > 0 && [span [concat $group [list $sink]]] > $limit} {
+    foreach register $registers {
+      if {[llength $group] > 0 && [span [concat $group [list $register]]] > $limit} {
         lappend groups $group
         set group {}
       }
-      lappend group $sink
+      lappend group $register
     }
     lappend groups $group
 
@@ -187,10 +127,11 @@ proc split_long_leaves {} {
     set input [[$driver findITerm A] getNet]
     for {set index 0} {$index < [llength $groups]} {incr index} {
       set group [lindex $groups $index]
-      if {$index == $nearest} {
+      if {$leaf && $index == $nearest} {
         $driver setLocation {*}[centre $group]
         continue
       }
+      if {!$leaf && [span [concat $group [list $output]]] <= $limit} continue
       set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$copies"]
       set copy_net [odb::dbNet_create $block "[$net getName]_split_$copies"]
       $copy_net setSigType CLOCK
@@ -199,15 +140,15 @@ proc split_long_leaves {} {
       $copy setPlacementStatus PLACED
       [$copy findITerm A] connect $input
       [$copy findITerm X] connect $copy_net
-      foreach sink $group {
-        $sink disconnect
-        $sink connect $copy_net
+      foreach register $group {
+        $register disconnect
+        $register connect $copy_net
       }
       incr copies
     }
-    incr leaves
+    incr nets
   }
-  utl::info FLW 515 "$leaves clock leaves wider than $::leaf_span um moved to their registers and split with $copies buffer copies."
+  utl::info FLW 515 "$nets clock nets with registers wider than $::leaf_span um split with $copies buffer copies."
 }
 
 # Half perimeter of a group of pins, and its centre
@@ -457,5 +398,4 @@ proc tap_clock_sinks {} {
   }
   close $report
   utl::info FLW 512 "$count SRAM clock pins, clock gates, crossbar selects and the slice spine tapped from the tree, see $::report_dir/4_cts_taps.txt."
-  skew_late_registers
 }

@@ -49,6 +49,10 @@ scale_wire_rc $platform/setRC.tcl
 source $block_dir/wire_rc.tcl
 scale_wire_rc $block_dir/wire_rc.tcl
 
+# Routed-database ECO
+# Pins within 5% of their slew or load limit are buffered as well (flow/stages/route_eco.tcl).
+set ::eco_pin_margin 0.05
+
 # Dont-use cells
 # The clock gate cells stay out of repair, because the RTL instantiates its gates through vfe_clock_gate.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
