@@ -231,8 +231,11 @@ settled them:
        credited. The cause is the counter's ripple carry, fourteen gates spread over 615 um of the
        south strip, 7.3 ns placed and 8.4 ns on the global route's wires. The top bytes of both status
        counters are clocked 0.6 ns late from their leaf, because they launch only into their own carry
-       and the AHB snapshot, with 2.6 to 6.8 ns to spare. No timing exception.
-     - global route of the top: +0.007 ns with no failing endpoint (run 26); routed top (run 27)
+       and the AHB snapshot, with 2.6 to 6.8 ns to spare. No timing exception. Once the global route
+       read the upper layers' extracted capacitance, the routed counters kept 0.98 ns or more with
+       0.35 ns of skew (run 30), and the skew put a scan-chain head past sign-off's port skew, so it
+       was taken out after release 1.0.
+     - global route of the top: +0.007 ns with no failing endpoint (run 26); routed top (runs 27, 30)
    * - D2
      - The slice's clock latency of 2.53 ns sets the top's register tree 2.5 ns late, and the 5%
        derate on the unshared clock paths costs about 0.25 ns on every crossing.
@@ -260,9 +263,10 @@ settled them:
        the detailed router gives trunks lower-layer jogs and runs in both levels even on clean guides.
        Holding the clock cells in place and routing the trunks ahead of the signals were tried (runs
        26 and 27) and took some faults back, but not all. The routing stage now routes the trunks
-       alone and holds them as special wires while the signals are routed (run 29). That cleared the
-       slice, and the top keeps four TopMetal1 hops at bank edges that its guides ask for.
-     - ``make check-trunks-slice`` (0 faults, run 29); ``make check-trunks-top``: listed miss
+       alone and holds them as special wires while the signals are routed (run 29), with the pins of
+       the slices and SRAMs covered during the trunk route (run 30).
+     - ``make check-trunks-slice`` and ``make check-trunks-top``: 0 faults on both routed databases
+       of the release build (run 30)
    * - D5
      - A bank's ``A_DIN`` at 1.17 ns against 0.595 ns and order RAM 0's ``A_CLK`` at 1.09 ns.
      - medium

@@ -8,9 +8,8 @@ straps. This document gives what the chip needs to place, route, time and test i
 ports and the register map are in the document Ortler-VFE interface, and the reasons behind the
 timing budgets in the document Timing constraints.
 
-Figures that only the routed release build can give are marked "from the release build" and are
-left empty here. Every other figure names the run that made it. The views and checks described
-below were developed on an older routed two-lane top, and none of its figures is quoted.
+Every figure names the run that made it. Those of the routed block come from the release build of
+``v1.0`` (run 30, commit 2c740af).
 
 Views
 -----
@@ -159,35 +158,34 @@ against.
      - model's insertion, min and max
    * - ``clk_core``
      - ``slow_1p08V_125C_aged``
-     - from the release build
-     - from the release build
+     - 3.065 ns
+     - 1.764 and 3.508 ns
    * - ``clk_core``
      - ``typ_1p20V_25C``
-     - from the release build
-     - from the release build
+     - 1.853 ns
+     - 1.053 and 2.132 ns
    * - ``clk_core``
      - ``fast_1p32V_m40C``
-     - from the release build
-     - from the release build
+     - 1.311 ns
+     - 0.745 and 1.535 ns
    * - ``clk_ahb``
      - ``slow_1p08V_125C_aged``
-     - from the release build
-     - from the release build
+     - 1.525 ns
+     - 0.962 and 1.475 ns
    * - ``clk_ahb``
      - ``typ_1p20V_25C``
-     - from the release build
-     - from the release build
+     - 0.887 ns
+     - 0.574 and 0.878 ns
    * - ``clk_ahb``
      - ``fast_1p32V_m40C``
-     - from the release build
-     - from the release build
+     - 0.591 ns
+     - 0.412 and 0.602 ns
 
-The means are written into the header of each hand-off SDC, and the model's figures are its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which ``make handoff`` prints in its model
-check. For orientation, the clock tree of run 24, timed on estimated parasitics after the tree,
-reached the clock pins of ``clk_core`` between 2.31 and 5.02 ns at the slow corner and between 1.03
-and 2.38 ns at the fast one, and those of ``clk_ahb`` between 1.39 and 2.20 ns and between 0.55 and
-0.89 ns. The earliest ``clk_core`` pins are the bank SRAMs' clocks.
+The figures come from the release build of ``v1.0`` (run 30): the means from the top's sign-off, and
+the insertions from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off
+Liberty, which ``make handoff`` also prints in its model check. The earliest ``clk_core`` pins are
+the bank SRAMs' clocks, tapped 0.8 ns ahead of their neighbours, and the four slices' clock pins are
+reached at about 1.4 ns at the slow corner through a balanced spine of their own.
 
 Port budgets
 ------------
@@ -285,18 +283,20 @@ The chip must join every strap at both ends, or strap over the block's TopMetal2
      - source
    * - top, ``VDD``
      - 2.5%
-     - 1.83%, estimate after the tree
-     - run 24
+     - 0.18% (2.14 mV)
+     - run 30, sign-off
    * - top, ``VSS``
      - 2.5%
-     - 2.10%, estimate after the tree
-     - run 24
+     - 0.15% (1.75 mV)
+     - run 30, sign-off
+   * - slice, ``VDD`` and ``VSS``
+     - 0.5%
+     - 0.079% (0.94 mV) and 0.057% (0.68 mV)
+     - run 30, sign-off
    * - top and slice together
-     - 3%
-     - from the release build
-     -
-
-The estimate reads high. On the routed two-lane top of run 21 it gave 5.53% where sign-off gave 3.80%.
+     - 3% (36 mV)
+     - 3.08 mV on ``VDD``, 2.43 mV on ``VSS``
+     - run 30, ``make ir-total``
 
 Routing over the block
 ----------------------
@@ -368,8 +368,8 @@ Configuration update. The chip's address map must give the block a 4 KB aligned 
 Known misses
 ------------
 
-The slice is signed off. The top is not, and the following were open at its first whole sign-off
-(run 27, top routed at fd5f836):
+The slice is signed off. The top is not, and the following were open at the release build of
+``v1.0`` (run 30, commit 2c740af):
 
 .. list-table::
    :header-rows: 1
@@ -377,23 +377,18 @@ The slice is signed off. The top is not, and the following were open at its firs
    * - item
      - figure
      - source
-   * - top setup at the slow corner
-     - -0.247 ns on 2 endpoints, the crossbar into slice 0's ``lane_data``
-     - run 27, sign-off
-   * - top hold at the fast corner
-     - -0.078 ns on 3 endpoints at the reorder pointers
-     - run 27, sign-off
-   * - data slew and capacitance
-     - 12 pins over 1.2 ns (worst 1.42 ns), one bank ``B_DOUT`` at 70 fF against 64 fF, two bank
-       address pins at 0.383 ns against 0.38 ns at the fast corner
-     - run 27, sign-off
+   * - load of one bank output
+     - ``gen_row[1].gen_col[0]`` ``B_DOUT[18]`` at 64.88 fF against 64 fF at the slow corner
+     - run 30, sign-off
+   * - clock skew at the port registers
+     - 0.585 ns against 0.5 ns at ``u_cfg.parity_count[31]``, a scan-chain head
+     - run 30, sign-off
    * - clock slew at the typical corner
-     - 473 ps on 10 clock pins against 150 ps
-     - run 27, sign-off
-   * - clock trunks on Metal4 and Metal5 at double width and spacing
-     - 307 faults on 232 trunks of the top, 441 on 361 trunks of the slice (run 27). With the trunks
-       held through routing the rebuilt slice has none and a copy of the top has 4 (run 29).
-     - runs 27 and 29, the project's trunk check
+     - 347 ps on 9 register clock pins against 150 ps
+     - run 30, sign-off
+   * - flat hold at the fast corner
+     - -0.054 ns on 7 fill port inputs, which the top's own sign-off meets
+     - run 30, the project's flat timing
    * - die area
      - 7.53 mm2 against 6.5 mm2
      - run 25
@@ -401,8 +396,9 @@ The slice is signed off. The top is not, and the following were open at its firs
      - optimistic, see Timing model
      - model check
 
-The drop of both levels together is 2.98 mV on VDD and 2.55 mV on VSS against 36 mV, and DRC and
-LVS of the top are clean (run 27).
+Setup and hold are met at every corner and mode, DRC and LVS of the top are clean, and every clock
+trunk of both levels runs on Metal4 and Metal5 at double width and spacing (run 30). The static drop
+of the top is 2.14 mV on VDD and 1.75 mV on VSS.
 
 Sources of the figures
 ----------------------

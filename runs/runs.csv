@@ -46,3 +46,7 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 28_rebuilt_levels_and_top_clock,2026-12-21,78e948c,vfe_top,5_1_grt,-0.085,-0.258,-0.25,0,,,wire RC of Metal5 and TopMetal1 from the extraction; 10 slew and fanout pins (two nets with 16 and 9 antenna diodes)
 28_rebuilt_levels_and_top_clock,2026-12-21,78e948c,vfe_top,signoff,0.070,0.000,0.051,0,0,411570,three ECO rounds; FAIL (24 checks pass, DRC 0): setup and hold pass; order RAM 0 B_CLK 0.664 ns; port skew 0.679 ns (scan head parity_count[31]); 11 clock pins over 150 ps at typical; LVS and levels on a slice GDS rewritten after its sign-off; slice clock pins 0.79 and 0.93 ns
 28_rebuilt_levels_and_top_clock,2026-12-21,f743cfe,vfe_top,5_3_eco,0.051,0.000,0.035,0,,,slice clock spine and tap delay by distance; GRT -0.038 ns; 0 electrical after three ECO rounds; slice clock pins 0.061 ns; 14 clock pins over 150 ps at typical; not signed off
+30_release_build,2026-12-22,c8294ee,vfe_slice,signoff,0.639,0.000,0.055,0,0,396900,make signoff from an empty build folder; SIGNOFF PASS (29 checks) and with --release (30); trunk check 0 faults
+30_release_build,2026-12-22,c8294ee,vfe_top,5_2_route,0.011,,-0.02,0,,,global route +0.011 ns with no electrical violation; detailed route stopped on 3 shorts between a held trunk and the Metal4 track to slice 1's cfg_geom[118]
+30_release_build,2026-12-22,2c740af,vfe_slice,signoff,0.639,0.000,0.055,0,0,396900,make signoff from an empty build folder again; same figures; SIGNOFF PASS (29) and with --release (30); trunk check 0 faults; LOCK PASS
+30_release_build,2026-12-22,2c740af,vfe_top,signoff,0.171,0.000,0.060,0,0,411392,release 1.0; FAIL (28 checks pass): B_DOUT[18] at 64.88 fF; port skew 0.585 ns at a scan head; 9 clock pins over 150 ps at typical; die-area goal open; trunk check 0 faults; flat hold -0.054 ns on 7 fill inputs; 72 min at 8 threads

@@ -14,27 +14,27 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
-The slice is **signed off** and the top is **not signed off**. The block has one lane per slice,
-the fallback that the requirements accept, at one vector every 16 cycles, and its RTL is frozen at
-**c6e376f**. The release build (`make signoff` from a fresh clone with an empty `build/`, run 30) gave
-the slice SIGNOFF PASS at c8294ee, with the release bars as well, and its clock trunks pass the
-project's trunk check without exception. That build's top stopped at detailed routing on three
-shorts beside a slice pin, which the trunk route's pin covers of 2c740af remove. The release build is
-being run again at 2c740af. The last signed-off run of the top (run 28, 78e948c) met setup and hold
-at every corner and failed on one SRAM clock pin's transition, one port register's clock skew, 11
-register clock pins over 150 ps at the typical corner, and LVS and levels on a slice GDS rewritten
-after its sign-off. The fixes of all four are in 2c740af.
+Release 1.0 is commit **2c740af** (tag `v1.0`). All figures below come from one clean rebuild at that
+commit, `make signoff NUM_THREADS=8` from a fresh clone with an empty `build/` (run 30), unless a row
+names another run. The block has one lane per slice, the fallback that the requirements accept, at one
+vector every 16 cycles, and its RTL is frozen at **c6e376f**.
+
+* The slice is **signed off**: SIGNOFF PASS in the normal run and with the release bars.
+* The top is **not signed off**. Setup and hold are met at every corner and mode, DRC and LVS are clean,
+  and the levels check passes on the signed-off slice. The run fails on one bank output at 64.88 fF
+  against 64 fF, on one scan-chain head clocked 0.585 ns from the port registers' mean against 0.5 ns,
+  on 9 register clock pins over 150 ps at the typical corner, and on the die-area goal.
+* Both exit criteria were measured on this build. Exit criterion 1 holds for the slice and not for the
+  top. Exit criterion 2 holds: the trunk check finds every clock trunk of both routed databases on
+  Metal4 and Metal5 at double width and spacing, with 0 faults on 361 slice trunks and 257 top trunks.
 
 Timing is at the aged slow corner `slow_1p08V_125C_aged` for setup and at `fast_1p32V_m40C` for
 hold, with scan flops, clock gates, 5% derates, 260/50 ps uncertainty and sign-off's extracted
-parasitics. Slice figures come from `signoff run signoff/vfe_slice.toml` in the release build at
-c8294ee (`make signoff NUM_THREADS=8`, run 30), top figures from `signoff run signoff/vfe_top.toml`
-on the top built at 78e948c with `make final-top NUM_THREADS=8` (run 28), and function figures from
-CI at 13c2215, where CI passed 12 of 12 steps.
+parasitics.
 
 | slice target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 30, c8294ee |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 30 |
 | setup slack | 0 or better | +0.639 ns | run 30 |
 | hold slack | 0 or better | +0.055 ns (fast corner) | run 30 |
 | slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 30 |
@@ -46,60 +46,67 @@ CI at 13c2215, where CI passed 12 of 12 steps.
 | scan shift, four-state simulation | pass | both pass on the routed netlist | run 30 |
 | cells at synthesis | about 16,000 | 19,107 logic cells, 2,773 flops; 15,821 area-mapped | c6e376f |
 | power (workload, typical) | | 23.84 mW | run 30 |
-| coverage | 90% lines and branches | 98.9% lines, 97.9% branches | run 27 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | run 27 |
 
 | top target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL: 24 checks pass; clocks, electrical (one pin), LVS and levels, the die-area goal and stale pending rows fail | run 28, 78e948c |
-| setup slack | 0 or better | +0.070 ns | run 28 |
-| hold slack | 0 or better | +0.051 ns (fast corner) | run 28 |
-| slew, capacitance | 1.2 ns data, SRAM pins 0.595 ns | order RAM 0's `B_CLK` at 0.664 ns, no other pin | run 28 |
-| clock slew | 150 ps at typical | 548 ps on 11 of 2,647 register clock pins | run 28 |
-| clock skew at port registers | 0.5 ns | 0.679 ns at one scan-chain head | run 28 |
-| DRC, routing, antennas | clean | 0 DRC violations, routing and antennas pass | run 28 |
-| LVS, levels | pass | not judged: the slice's GDS was rewritten after its sign-off | run 28 |
-| equivalence, gate-level simulation, crossings | pass | pass | run 28 |
-| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.17% VDD, 0.16% VSS; with the slice 2.98 mV VDD, 2.55 mV VSS | run 27, `make ir-total` |
-| flat timing with the slices' netlists and SPEF | every endpoint met | setup -0.225 ns on 2 crossing endpoints; hold -0.125 ns at the fast corner | `make flat-timing`, run 27 |
-| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 28 |
+| sign-off | SIGNOFF PASS | FAIL: 28 checks pass; electrical, clocks and the die-area goal fail | run 30 |
+| setup slack | 0 or better | +0.171 ns | run 30 |
+| hold slack | 0 or better | +0.060 ns (fast corner), +0.113 ns (slow corner) | run 30 |
+| slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | one bank `B_DOUT[18]` at 64.88 fF against 64 fF | run 30 |
+| clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 347 ps at typical on 9 of 2,647 register clock pins | run 30 |
+| clock skew at port registers | 0.5 ns | 0.585 ns at one scan-chain head (`u_cfg.parity_count[31]`) | run 30 |
+| slice clock pins | 0.6 ns | 0.061 ns at the aged slow corner | run 30, own reading |
+| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 30 |
+| equivalence, gate-level simulation, crossings | pass | pass | run 30 |
+| slices signed off (levels) | the slice's whole run passes | pass on the signed-off slice's GDS and RTL | run 30 |
+| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.18% VDD (2.14 mV), 0.15% VSS (1.75 mV); with the slice 3.08 mV VDD, 2.43 mV VSS | run 30, `make ir-total` |
+| flat timing with the slices' netlists and SPEF | every endpoint met | setup met (+0.090 ns on the crossbar); hold at the fast corner -0.054 ns on 7 fill port inputs | `make flat-timing`, run 30 |
+| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 30 |
 | own-logic utilization | 50% | 19.3% of the free rows at placement | `make check-top`, run 24 |
-| slice channels | 40 um at most | 39.84 um | `make check-final-top`, run 27 |
-| clock trunks on Metal4/Metal5 | every trunk | 4 faults on a copy routed with the trunks held (307 in run 27) | run 29 |
-| scan shift, four-state simulation | pass | 12 of 12 chains, 17 of 17 control outputs | run 27 |
-| hand-off views and their checks | pass | 7 checks pass, 4 planted faults caught | `make handoff`, run 27 |
+| slice channels | 40 um at most | 39.84 um | `make check-final-top`, run 30 |
+| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 257 trunks | `make check-trunks-top`, run 30 |
+| scan shift, four-state simulation | pass | pass on the routed netlist | run 30 |
+| hand-off views and their checks | pass | 7 checks pass, 4 planted faults caught | `make handoff`, run 30 |
 | own cells at synthesis | about 10,000 | 7,279 logic cells, 2,647 flops | c6e376f |
-| power (workload, typical) | | 42.3 mW of its own logic and SRAMs, 137.7 mW with the four slices | run 28 |
+| power (workload, typical) | | 136.6 mW with the four slices | run 30 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 98.5% branches; 29 of 30 and 19 of 20 | run 30 |
 
 | design target | specification | measured | source |
 |---|---|---|---|
 | lanes per slice | 2 (1 accepted) | 1 | `vfe_pkg` |
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
-| bench | every run passes | 12 of 12 runs on RTL | CI, 13c2215 |
+| bench | every run passes | 16 of 16 bench items | run 30 |
 
-Closed: the slice, signed off with every check passing, its trunks included; the specification,
-model, bench and review tables (C1 to C5, D1 to D7); the top's outline study (run 25), its grid drop
-(0.17% against the 3.92% of run 21); the top's setup and hold after routing (run 28); the
-routed-database ECO stage; the hand-off views with their own checks; and CI.
+Closed: the slice, signed off with every check passing; the clock trunks of both levels; the top's
+setup, hold, DRC, LVS, grid drop and levels; the specification, model, bench and review tables (C1 to
+C5, D1 to D7); the top's outline study (run 25); the routed-database ECO stage; the hand-off views
+with their own checks; the release build; and CI.
 
-Open, each with a row in `signoff/pending` where it still fails:
+Open, each with a row in `signoff/pending`:
 
-* The top's sign-off. Run 28's misses were fixed at their causes in 3460a18 and 2c740af (slice clock
-  spine, leaf buffers moved among their registers, tap buffers beside their sinks, the counters'
-  skew at 0.35 ns, GDS without time stamps), and the release build at 2c740af is the first top
-  built with all of them.
-* Clock trunks of the top. Held through routing, a copy of the top keeps 4 TopMetal1 hops over Metal5
-  supply stripes at bank edges, which its global route asks for (run 29).
+* One bank output (`B_DOUT[18]` of `gen_row[1].gen_col[0]`) at 64.88 fF against 64 fF. The ECO read
+  it under the limit on its own extraction, and the final stage's extraction reads it higher.
+* `u_cfg.parity_count[31]` at 0.585 ns from the port registers' mean clock arrival against 0.5 ns. It
+  heads a scan chain, and the status counters' useful skew clocks it 0.35 ns late, while the counters
+  kept about 1 ns of setup slack.
+* Nine register clock pins over 150 ps at the typical corner (worst 347 ps). The tree builder hangs
+  these registers straight on branch nets, up to 900 um from the branch buffer.
+* Flat hold at the fast corner on 7 fill port inputs (worst -0.054 ns), which the top's own sign-off
+  meets. The flat run launches the inputs at the mean clock arrival over every register of the flat
+  netlist (1.14 ns), where sign-off counts the top's own registers (1.311 ns), so the flat script's
+  own port budgets are 0.17 ns early.
 * The top's outline is 7.53 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
   top, and the quad arrangement nearest the goal did not route (run 25).
 * The top's own logic fills 19.3% of its free rows against 50%, for the same reason.
-* Flat timing of run 27 missed on the crossbar into slice 0 and on the reorder pointers, and has not
-  been run on a newer top.
 * The slice is 19% above its stated 16,000 cells with the flow's delay mapping.
 * Surviving mutants, within the bars: in the slice, the result buffer's spare entry, which the top
   never fills, and `power_done` without reset; in the top, `lane_start` never issued (the lane's own
   count wraps every 64 samples) and a clock-gate enable without reset. Each changes no port value in
   the bench's runs.
+
+The commits after `v1.0` carry the fixes of the first three top misses (registers on branch nets get
+buffer copies among them, the counters' useful skew is gone, and the ECO buffers pins within 5% of their
+limit). They are not yet in a signed-off build.
 
 ## Documents
 
@@ -129,9 +136,10 @@ levels, runs the unit tests (`make test-units`), takes the slice through global 
 the slice and holds it to the floorplan and scan targets, and shows that the floorplan check fails
 on planted faults. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, then the
-project's own checks and their planted faults (`scripts/signoff.sh`). It takes several hours on eight
-threads and ends with `N passed, N failed`.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, in full
+and with `--release`, then the project's own checks and their planted faults, writes the hand-off
+views and ends with `signoff lock` (`scripts/signoff.sh`). It took 72 minutes at eight threads for
+release 1.0 (run 30) and ends with `N passed, N failed`.
 
 Other targets:
 
