@@ -50,3 +50,4 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 30_release_build,2026-12-22,c8294ee,vfe_top,5_2_route,0.011,,-0.02,0,,,global route +0.011 ns with no electrical violation; detailed route stopped on 3 shorts between a held trunk and the Metal4 track to slice 1's cfg_geom[118]
 30_release_build,2026-12-22,2c740af,vfe_slice,signoff,0.639,0.000,0.055,0,0,396900,make signoff from an empty build folder again; same figures; SIGNOFF PASS (29) and with --release (30); trunk check 0 faults; LOCK PASS
 30_release_build,2026-12-22,2c740af,vfe_top,signoff,0.171,0.000,0.060,0,0,411392,release 1.0; FAIL (28 checks pass): B_DOUT[18] at 64.88 fF; port skew 0.585 ns at a scan head; 9 clock pins over 150 ps at typical; die-area goal open; trunk check 0 faults; flat hold -0.054 ns on 7 fill inputs; 72 min at 8 threads
+31_top_after_release,2026-12-22,0806cb4,vfe_top,signoff,0.134,0.000,0.052,0,0,415450,built at 3734508 on the release slice; SIGNOFF OPEN (29 checks pass; only the die-area goal open); branch-net registers split; no useful skew; ECO pin margin 5%; trunk check 1 fault (TopMetal1 hop); flat hold -0.066 ns on 6 port inputs

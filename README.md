@@ -82,17 +82,24 @@ setup, hold, DRC, LVS, grid drop and levels; the specification, model, bench and
 C5, D1 to D7); the top's outline study (run 25); the routed-database ECO stage; the hand-off views
 with their own checks; the release build; and CI.
 
-Open, each with a row in `signoff/pending`:
+Open in release 1.0 and met by the top of run 31, which is not yet part of a release:
 
 * One bank output (`B_DOUT[18]` of `gen_row[1].gen_col[0]`) at 64.88 fF against 64 fF. The ECO read
-  it under the limit on its own extraction, and the final stage's extraction reads it higher.
+  it under the limit on its own extraction, and the final stage's extraction reads it higher. The ECO
+  now also buffers pins within 5% of their limit.
 * `u_cfg.parity_count[31]` at 0.585 ns from the port registers' mean clock arrival against 0.5 ns. It
-  heads a scan chain, and the status counters' useful skew clocks it 0.35 ns late, while the counters
-  kept about 1 ns of setup slack.
-* Nine register clock pins over 150 ps at the typical corner (worst 347 ps). The tree builder hangs
-  these registers straight on branch nets, up to 900 um from the branch buffer.
-* Flat hold at the fast corner on 7 fill port inputs (worst -0.054 ns), which the top's own sign-off
-  meets. The flat run launches the inputs at the mean clock arrival over every register of the flat
+  heads a scan chain, and the status counters' useful skew clocked it 0.35 ns late, while the counters
+  kept about 1 ns of setup slack. The skew is gone.
+* Nine register clock pins over 150 ps at the typical corner (worst 347 ps). The tree builder hung
+  these registers straight on branch nets, up to 900 um from the branch buffer, and they now get
+  buffer copies among them.
+
+Open, each with a row in `signoff/pending`:
+
+* The top of run 31 has one trunk fault, `clknet_4_12_0_clk_core_regs` on TopMetal1 for 22.6 um,
+  where its global route crosses a Metal5 supply stripe over a bank. The release build has none.
+* Flat hold at the fast corner on 7 fill port inputs (worst -0.054 ns, run 30) and on 6 port inputs
+  (worst -0.066 ns, run 31), which the top's own sign-off meets. The flat run launches the inputs at the mean clock arrival over every register of the flat
   netlist (1.14 ns), where sign-off counts the top's own registers (1.311 ns), so the flat script's
   own port budgets are 0.17 ns early.
 * The top's outline is 7.53 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
@@ -104,9 +111,13 @@ Open, each with a row in `signoff/pending`:
   count wraps every 64 samples) and a clock-gate enable without reset. Each changes no port value in
   the bench's runs.
 
-The commits after `v1.0` carry the fixes of the first three top misses (registers on branch nets get
-buffer copies among them, the counters' useful skew is gone, and the ECO buffers pins within 5% of their
-limit). They are not yet in a signed-off build.
+After release 1.0, the top was built again at 3734508 with the fixes of its first three misses
+(registers on branch nets get buffer copies among them, the counters' useful skew is gone, and the ECO
+buffers pins within 5% of their limit), on the release build's signed-off slice (run 31). Its sign-off
+at 0806cb4 gave SIGNOFF OPEN: 29 checks pass and only the die-area goal is open. Setup is +0.134 ns
+and hold +0.052 ns, and every electrical and clock check is met. That build has one trunk fault, a 22.6 um TopMetal1 hop where
+its global route crosses a Metal5 supply stripe over a bank, so exit criterion 2 holds on the release
+build and not on this one. A clean rebuild of both at one commit is the next release.
 
 ## Documents
 
