@@ -27,6 +27,8 @@ vector every 16 cycles, and its RTL is frozen at **c6e376f**.
 * Both exit criteria were measured on this build. Exit criterion 1 holds for the slice and not for the
   top. Exit criterion 2 holds: the trunk check finds every clock trunk of both routed databases on
   Metal4 and Metal5 at double width and spacing, with 0 faults on 361 slice trunks and 257 top trunks.
+* The top built again after the release at 3734508 (run 31) reaches SIGNOFF OPEN, with only the
+  die-area goal open, and keeps one trunk fault. It is described at the end of this section.
 
 Timing is at the aged slow corner `slow_1p08V_125C_aged` for setup and at `fast_1p32V_m40C` for
 hold, with scan flops, clock gates, 5% derates, 260/50 ps uncertainty and sign-off's extracted
