@@ -36,6 +36,60 @@ foreach net [$block getNets] {
 }
 utl::info FLW 706 "[llength $trunks] clock trunks routed alone, [llength $detached] nets set aside."
 
+# Trunks above Metal5
+# The global router gave a trunk a TopMetal1 hop where its branch left a bank for the channel below, across
+# the bank's Metal5 stripe, although the clock layers end at Metal5 there (22.6 um, run 31). Such trunks are
+# routed globally once more, alone and with Metal5 as the highest layer, so that they leave the bank field
+# through a column gap or a channel on Metal4. The clock rule is lifted for it as in the global route.
+set metal5 [[$tech findLayer Metal5] getRoutingLevel]
+set high_trunks {}
+foreach net $trunks {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $metal5} {
+      lappend high_trunks $net
+      break
+    }
+  }
+}
+if {[llength $high_trunks] > 0} {
+  set other_trunks {}
+  foreach net $trunks {
+    if {$net in $high_trunks} continue
+    set pins [$net getITerms]
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    lappend other_trunks [list $net $pins [take_guides $net]]
+  }
+  set lifted_rules {}
+  foreach net $high_trunks {
+    lappend lifted_rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+    $net clearGuides
+  }
+  set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+  global_route -verbose
+  foreach {net net_rule} $lifted_rules {
+    $net setNonDefaultRule $net_rule
+  }
+  foreach entry $other_trunks {
+    lassign $entry net pins guides
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    restore_guides $net $guides
+  }
+  utl::info FLW 717 "[llength $high_trunks] trunks routed globally again below TopMetal1:\
+    [lmap net $high_trunks {$net getName}]"
+}
+foreach net $trunks {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $metal5} {
+      utl::error FLW 718 "Trunk [$net getName] still has a guide on [[$guide getLayer] getName]."
+    }
+  }
+}
+
 # Pins of hardened blocks
 # Set aside, a block's pin left its way in free to the trunk route, and a trunk took the Metal4 track beside a
 # slice pin at the slice's edge. With the trunk held at its double spacing, the signal route then had no way
@@ -66,11 +120,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 709 "[llength $pin_covers] block pin shapes covered for the trunk route."
 
 # Trunk route
-# Only the lowest layer is raised. The top's global route gives a few trunks guides on TopMetal1, and the
-# router stops on a guide above its highest layer.
 set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_routing_layers -signal Metal4-$highest
+set_routing_layers -signal Metal4-Metal5
 set route_args [list -output_drc $report_dir/5_2_route_trunks_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
