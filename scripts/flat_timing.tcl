@@ -99,9 +99,37 @@ foreach slice $slices {
 }
 
 # Constraints
+# Port budgets count from the mean clock arrival at the top's own registers. At sign-off each slice is a timing
+# view with no registers of its own, while read flat the slices' registers pull that mean from 1.311 to 1.14 ns
+# at the fast corner and launch every input 0.17 ns early (run 31). The slices' registers are therefore left
+# out of the register list while the constraints are read.
+rename sta::all_registers sta::all_registers_flat
+proc sta::all_registers {args} {
+  set registers {}
+  foreach object [sta::all_registers_flat {*}$args] {
+    if {![string match {gen_slice\[*\].u_slice/*} [get_full_name $object]]} {
+      lappend registers $object
+    }
+  }
+  return $registers
+}
 set ::clock_tree_built 1
 logged {read_sdc constraints/vfe_top/func.sdc}
+rename sta::all_registers {}
+rename sta::all_registers_flat sta::all_registers
 set_propagated_clock [all_clocks]
+set references {}
+foreach clock {clk_core clk_ahb} {
+  set chosen [array names ::clock_arrival::chosen $clock,*]
+  if {[llength $chosen] != 1} {
+    error "The constraints chose [llength $chosen] budget references for $clock."
+  }
+  set pin [lindex [split [lindex $chosen 0] ,] 1]
+  if {[string match {gen_slice*} $pin]} {
+    error "The budget reference of $clock lies in a slice: $pin"
+  }
+  lappend references "$clock $pin"
+}
 
 # Stitched slice scan outputs
 # The top's constraints hold a slice scan output at 0 when the slice view has no arc to it, which is always
@@ -196,6 +224,7 @@ set lines [list \
   "slice parasitics  [dict get $inputs slice_spef], at [join $slices {, }]" \
   "unannotated       $unannotated drivers, and $dangling drivers without a load" \
   "names not found   $misses" \
+  "budget reference  [join $references {, }]" \
   "" \
   [format "%-9s %9s %9s %9s" region endpoints violating worst_ns]]
 set failures 0
