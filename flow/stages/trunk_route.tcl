@@ -8,6 +8,10 @@ if {![grt::have_routes]} {
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set clock_lowest [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]
+set clock_highest [[$tech findRoutingLayer [$block getMaxLayerForClock]] getName]
 
 # Fill cells
 # Plain fill goes in before routing, where it is clean. Decap cells break M1.b beside some cells.
@@ -120,8 +124,6 @@ foreach inst [$block getInsts] {
 utl::info FLW 709 "[llength $pin_covers] block pin shapes covered for the trunk route."
 
 # Trunk route
-set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
-set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_routing_layers -signal Metal4-Metal5
 set route_args [list -output_drc $report_dir/5_2_route_trunks_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -144,7 +146,7 @@ set markers [detailed_route_num_drvs]
 if {$markers > 0} {
   utl::error FLW 707 "The trunk route left $markers violations, see $report_dir/5_2_route_trunks_drc.rpt."
 }
-set_routing_layers -signal $lowest-$highest
+set_routing_layers -signal $lowest-$highest -clock $clock_lowest-$clock_highest
 foreach cover $pin_covers {
   odb::dbObstruction_destroy $cover
 }
