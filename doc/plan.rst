@@ -834,6 +834,14 @@ already misses. A leaf whose registers and buffer spread over more than 150 um i
 neighbouring registers. The group nearest the buffer keeps it, and the buffer moves among those
 registers, and every other group gets a copy of the buffer, fed from the same net.
 
+The trunks are routed in both levels before the signals, in a session of their own, from Metal4 to
+Metal5, with every other net set aside and the pins of the slices and SRAMs covered. They are then
+held as special wires while the signals are routed around them. Over a bank only Metal5 and
+TopMetal1 are free, and the global route's clock layer range is not a hard limit, so it can still send
+a trunk branch north or south over a bank on TopMetal1 (run 31). Such a trunk is routed globally once
+more before its detailed route, alone and with Metal5 as the highest layer, so that it leaves the bank
+field through a column gap or a channel on Metal4.
+
 Sizes and margins
 -----------------
 
