@@ -264,9 +264,11 @@ settled them:
        Holding the clock cells in place and routing the trunks ahead of the signals were tried (runs
        26 and 27) and took some faults back, but not all. The routing stage now routes the trunks
        alone and holds them as special wires while the signals are routed (run 29), with the pins of
-       the slices and SRAMs covered during the trunk route (run 30).
+       the slices and SRAMs covered during the trunk route (run 30). A trunk that the global route
+       still takes onto TopMetal1 over a bank is routed globally again alone with Metal5 as the highest
+       layer, and the trunk route keeps to Metal4 and Metal5 (run 32).
      - ``make check-trunks-slice`` and ``make check-trunks-top``: 0 faults on both routed databases
-       of the release build (run 30)
+       of the release builds (runs 30 and 32); 1 fault on the top of run 31
    * - D5
      - A bank's ``A_DIN`` at 1.17 ns against 0.595 ns and order RAM 0's ``A_CLK`` at 1.09 ns.
      - medium

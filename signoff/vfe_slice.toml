@@ -3,9 +3,20 @@ design = "designs/vfe_slice.json"
 
 # Corners
 # The slow corner is the kit's slow library aged for 15 years, written by scripts/longlife_setup.py.
+# The typical and fast corners name the kit's libraries, which the flow uses too, because without a
+# lib the command takes an older copy whose pin capacitances have no range (hold +0.055 ns there
+# against +0.018 ns with the kit's, run 32).
 [[corner]]
 name = "slow_1p08V_125C_aged"
 lib = ["build/longlife/sg13g2_stdcell_slow_1p08V_125C_aged.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
 # Port budgets
 # The slice's budgets follow from the top's paths to and from its pins (specification, section

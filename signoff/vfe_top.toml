@@ -4,7 +4,10 @@ design = "designs/vfe_top.json"
 # Corners
 # The slow corner is the kit's slow library of cells and SRAMs aged for 15 years, written by
 # scripts/longlife_setup.py. The kit ships the SRAMs' fast Liberty only at 1.32 V and -55 C, so
-# the fast corner takes that view for both SRAMs.
+# the fast corner takes that view for both SRAMs. The typical and fast corners name the kit's cell
+# libraries, which the flow and the flat timing use too, because without a lib the command takes an
+# older copy whose pin capacitances have no range (hold +0.049 ns there against -0.003 ns with the
+# kit's, run 32).
 [[corner]]
 name = "slow_1p08V_125C_aged"
 lib = [
@@ -14,8 +17,17 @@ lib = [
 ]
 
 [[corner]]
+name = "typ_1p20V_25C"
+lib = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib",
+]
+
+[[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = [
+lib = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib",
 ]

@@ -8,7 +8,22 @@ set ::clock_tree_built 1
 # Each round is a session of its own, from the routed database and SPEF that ECO_FROM names to the ECO's
 # database (5_3_eco), because extraction drops the router's patches from the database in memory.
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
-load_stage $eco_from.odb
+
+# Parasitics ahead of the constraints
+# Each port budget refers to the register nearest the mean clock arrival, chosen while the SDC is read.
+# Read before the parasitics, as load_stage reads it, the choice was made on unloaded wires: the ECO of
+# run 32 took bmode_mid[82] at 1.317 ns where sign-off took u_fill.beat_data[156] at 1.249 ns, and read
+# the hold slack of fill_valid as +0.065 ns where sign-off read -0.003 ns. The round starts from the SPEF
+# written with its input, and the database is written before the new extraction.
+read_db $build_dir/$eco_from.odb
+source $block_dir/setup.tcl
+read_corner_parasitics $build_dir/$eco_from.spef
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slice_scan_outputs [get_pins -quiet {gen_slice[*].u_slice/scan_out[*]}]
+if {[llength $slice_scan_outputs] > 0} {
+  unset_case_analysis $slice_scan_outputs
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -52,9 +67,6 @@ proc net_footprints {} {
   return $footprints
 }
 
-# The round starts from the SPEF written with its input, and the database is written before the new
-# extraction.
-read_corner_parasitics $build_dir/$eco_from.spef
 lassign [eco_violations] setup hold electrical
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   utl::info FLW 805 "The routed database needs no ECO."
