@@ -10,7 +10,10 @@ ideal and the budgets count from the clock edge.
 Each level has ``func.sdc`` and ``shift.sdc`` under ``constraints/<level>/``. Both create the clocks,
 set the mode pins and then source ``interfaces.sdc``, which holds everything that the modes share.
 The flow reads the same files again between clock tree synthesis and timing repair, after setting
-``clock_tree_built`` to 1. The slice's timing views for the top are written without the input
+``clock_tree_built`` to 1. The register that a budget refers to is chosen while the SDC is read, so a
+session that should agree with sign-off reads its parasitics first, as the routed-database ECO and
+the flat timing do. Chosen on unloaded wires, the reference can sit 0.07 ns away from sign-off's
+(run 32). The slice's timing views for the top are written without the input
 drivers, because ``write_timing_model`` would otherwise fold the clock port's driver into every arc.
 
 Modes

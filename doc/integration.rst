@@ -9,7 +9,8 @@ ports and the register map are in the document Ortler-VFE interface, and the rea
 timing budgets in the document Timing constraints.
 
 Every figure names the run that made it. Those of the routed block come from the release build of
-``v1.0`` (run 30, commit 2c740af).
+``v1.0`` (run 30, commit 2c740af) unless they name run 33, the release build of ``v1.1`` (commit
+acbff57), whose clock tree, grid and pins are those of run 30.
 
 Views
 -----
@@ -368,8 +369,8 @@ Configuration update. The chip's address map must give the block a 4 KB aligned 
 Known misses
 ------------
 
-The slice is signed off. The top is not, and the following were open at the release build of
-``v1.0`` (run 30, commit 2c740af):
+The slice is signed off. The top is not: at the release build of ``v1.1`` (run 33, commit acbff57) its
+sign-off is SIGNOFF OPEN, and the following are open:
 
 .. list-table::
    :header-rows: 1
@@ -377,28 +378,20 @@ The slice is signed off. The top is not, and the following were open at the rele
    * - item
      - figure
      - source
-   * - load of one bank output
-     - ``gen_row[1].gen_col[0]`` ``B_DOUT[18]`` at 64.88 fF against 64 fF at the slow corner
-     - run 30, sign-off
-   * - clock skew at the port registers
-     - 0.585 ns against 0.5 ns at ``u_cfg.parity_count[31]``, a scan-chain head
-     - run 30, sign-off
-   * - clock slew at the typical corner
-     - 347 ps on 9 register clock pins against 150 ps
-     - run 30, sign-off
-   * - flat hold at the fast corner
-     - -0.054 ns on 7 fill port inputs, which the top's own sign-off meets
-     - run 30, the project's flat timing
    * - die area
      - 7.53 mm2 against 6.5 mm2
-     - run 25
+     - run 25, run 33
+   * - own-logic utilization
+     - 19.3% of the free rows against 50%
+     - run 24
    * - output hold in the timing models
      - optimistic, see Timing model
      - model check
 
-Setup and hold are met at every corner and mode, DRC and LVS of the top are clean, and every clock
-trunk of both levels runs on Metal4 and Metal5 at double width and spacing (run 30). The static drop
-of the top is 2.14 mV on VDD and 1.75 mV on VSS.
+Setup (+0.078 ns) and hold (+0.033 ns at fast) are met at every corner and mode, every electrical
+and clock check passes, DRC and LVS of the top are clean, flat timing with the slices' netlists meets
+every endpoint, and every clock trunk of both levels runs on Metal4 and Metal5 at double width and
+spacing (run 33). The static drop of the top is 2.18 mV on VDD, and 3.14 mV with the slice's.
 
 Sources of the figures
 ----------------------

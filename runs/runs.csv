@@ -51,3 +51,8 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 30_release_build,2026-12-22,2c740af,vfe_slice,signoff,0.639,0.000,0.055,0,0,396900,make signoff from an empty build folder again; same figures; SIGNOFF PASS (29) and with --release (30); trunk check 0 faults; LOCK PASS
 30_release_build,2026-12-22,2c740af,vfe_top,signoff,0.171,0.000,0.060,0,0,411392,release 1.0; FAIL (28 checks pass): B_DOUT[18] at 64.88 fF; port skew 0.585 ns at a scan head; 9 clock pins over 150 ps at typical; die-area goal open; trunk check 0 faults; flat hold -0.054 ns on 7 fill inputs; 72 min at 8 threads
 31_top_after_release,2026-12-22,0806cb4,vfe_top,signoff,0.134,0.000,0.052,0,0,415450,built at 3734508 on the release slice; SIGNOFF OPEN (29 checks pass; only the die-area goal open); branch-net registers split; no useful skew; ECO pin margin 5%; trunk check 1 fault (TopMetal1 hop); flat hold -0.066 ns on 6 port inputs
+32_clean_rebuild_after_release,2026-12-22,d25ba14,vfe_top,5_2_route,,,,0,,,trunk stage left the block's layer range at Metal4 to Metal5 after the trunks' second global route; signal route stopped on DRT-0155
+32_clean_rebuild_after_release,2026-12-22,214671b,vfe_slice,signoff,0.639,0.000,0.055,0,0,396900,make signoff from an empty build folder; identical to run 30; SIGNOFF PASS (29) and with --release (30); trunk check 0 faults on 361
+32_clean_rebuild_after_release,2026-12-22,214671b,vfe_top,signoff,0.078,0.000,0.049,0,0,415418,SIGNOFF OPEN (30 pass; die-area goal open); trunk check 0 faults on 269; flat hold -0.010 ns at fill_valid; on the kit's fast library sign-off reads hold -0.003 ns; 85 min at 8 threads
+33_release_build,2026-12-22,acbff57,vfe_slice,signoff,0.639,0.000,0.018,0,0,396900,make signoff from an empty build folder; kit's fast and typical libraries at sign-off; SIGNOFF PASS (29) and with --release (30); trunk check 0 faults on 361
+33_release_build,2026-12-22,acbff57,vfe_top,signoff,0.078,0.000,0.033,0,0,415472,release 1.1; SIGNOFF OPEN (30 pass; only the die-area goal open); trunk check 0 faults on 269; flat setup +0.048 ns and hold +0.033 ns fast; drop of both levels 3.14 mV; 78 min at 8 threads

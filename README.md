@@ -14,112 +14,93 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
-Release 1.0 is commit **2c740af** (tag `v1.0`). All figures below come from one clean rebuild at that
-commit, `make signoff NUM_THREADS=8` from a fresh clone with an empty `build/` (run 30), unless a row
+Release 1.1 is commit **acbff57** (tag `v1.1`). All figures below come from one clean rebuild at that
+commit, `make signoff NUM_THREADS=8` from a fresh clone with an empty `build/` (run 33), unless a row
 names another run. The block has one lane per slice, the fallback that the requirements accept, at one
 vector every 16 cycles, and its RTL is frozen at **c6e376f**.
 
 * The slice is **signed off**: SIGNOFF PASS in the normal run and with the release bars.
-* The top is **not signed off**. Setup and hold are met at every corner and mode, DRC and LVS are clean,
-  and the levels check passes on the signed-off slice. The run fails on one bank output at 64.88 fF
-  against 64 fF, on one scan-chain head clocked 0.585 ns from the port registers' mean against 0.5 ns,
-  on 9 register clock pins over 150 ps at the typical corner, and on the die-area goal.
-* Both exit criteria were measured on this build. Exit criterion 1 holds for the slice and not for the
-  top. Exit criterion 2 holds: the trunk check finds every clock trunk of both routed databases on
-  Metal4 and Metal5 at double width and spacing, with 0 faults on 361 slice trunks and 257 top trunks.
-* The top built again after the release at 3734508 (run 31) reaches SIGNOFF OPEN, with only the
-  die-area goal open, and keeps one trunk fault. It is described at the end of this section.
+* The top is **not signed off**. Its sign-off is SIGNOFF OPEN: 30 checks pass, and the only open item
+  is the die-area goal, 7.53 mm2 against 6.5 mm2, which three arrangements did not reach (run 25).
+  Setup, hold, electrical and clock checks, DRC, LVS, drop and levels all pass.
+* Exit criterion 2 holds on this build: the trunk check finds every clock trunk of both routed
+  databases on Metal4 and Metal5 at double width and spacing, with 0 faults on 361 slice trunks and
+  269 top trunks. Exit criterion 1 holds for the slice and not for the top, on the die-area goal alone.
+* Flat timing of the top with the slices' netlists and SPEF meets every endpoint, and both levels'
+  drop together is 3.14 mV against 36 mV.
 
 Timing is at the aged slow corner `slow_1p08V_125C_aged` for setup and at `fast_1p32V_m40C` for
 hold, with scan flops, clock gates, 5% derates, 260/50 ps uncertainty and sign-off's extracted
-parasitics.
+parasitics. Since run 33 sign-off names the kit's own typical and fast cell libraries, which the flow
+uses too. Before that it read an older copy at those corners, which gave hold about 40 ps better
+(run 32).
 
 | slice target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 30 |
-| setup slack | 0 or better | +0.639 ns | run 30 |
-| hold slack | 0 or better | +0.055 ns (fast corner) | run 30 |
-| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 30 |
-| DRC, LVS | clean | 0 violations, LVS pass | run 30 |
-| static IR drop | 0.5% (of 3%) | 0.079% (0.94 mV) | run 30 |
-| outline | near square, at most 648,000 um2 | 804.00 x 805.14 um, 647,333 um2 | run 30 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 33 |
+| setup slack | 0 or better | +0.639 ns | run 33 |
+| hold slack | 0 or better | +0.018 ns (fast corner), +0.206 ns (slow corner) | run 33 |
+| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 33 |
+| DRC, LVS | clean | 0 violations, LVS pass | run 33 |
+| static IR drop | 0.5% (of 3%) | 0.080% (0.96 mV) | run 33 |
+| outline | near square, at most 648,000 um2 | 804.00 x 805.14 um, 647,333 um2 | run 33 |
 | utilization | 58% | 58.1% placed, 64.7% after the tree and routing | `make check-slice`, run 27 |
-| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 361 trunks | `make check-trunks-slice`, run 30 |
-| scan shift, four-state simulation | pass | both pass on the routed netlist | run 30 |
+| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 361 trunks | `make check-trunks-slice`, run 33 |
+| scan shift, four-state simulation | pass | both pass on the routed netlist | run 33 |
 | cells at synthesis | about 16,000 | 19,107 logic cells, 2,773 flops; 15,821 area-mapped | c6e376f |
-| power (workload, typical) | | 23.84 mW | run 30 |
+| power (workload, typical) | | 24.25 mW | run 33 |
 
 | top target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL: 28 checks pass; electrical, clocks and the die-area goal fail | run 30 |
-| setup slack | 0 or better | +0.171 ns | run 30 |
-| hold slack | 0 or better | +0.060 ns (fast corner), +0.113 ns (slow corner) | run 30 |
-| slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | one bank `B_DOUT[18]` at 64.88 fF against 64 fF | run 30 |
-| clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 347 ps at typical on 9 of 2,647 register clock pins | run 30 |
-| clock skew at port registers | 0.5 ns | 0.585 ns at one scan-chain head (`u_cfg.parity_count[31]`) | run 30 |
-| slice clock pins | 0.6 ns | 0.061 ns at the aged slow corner | run 30, own reading |
-| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 30 |
-| equivalence, gate-level simulation, crossings | pass | pass | run 30 |
-| slices signed off (levels) | the slice's whole run passes | pass on the signed-off slice's GDS and RTL | run 30 |
-| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.18% VDD (2.14 mV), 0.15% VSS (1.75 mV); with the slice 3.08 mV VDD, 2.43 mV VSS | run 30, `make ir-total` |
-| flat timing with the slices' netlists and SPEF | every endpoint met | setup met (+0.090 ns on the crossbar); hold at the fast corner -0.054 ns on 7 fill port inputs | `make flat-timing`, run 30 |
-| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 30 |
+| sign-off | SIGNOFF PASS | OPEN: 30 checks pass; the die-area goal is open | run 33 |
+| setup slack | 0 or better | +0.078 ns | run 33 |
+| hold slack | 0 or better | +0.033 ns (fast corner), +0.139 ns (slow corner) | run 33 |
+| slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | no pin over | run 33 |
+| clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 51 ps at typical | run 33 |
+| clock skew at port registers | 0.5 ns | 0.379 ns | run 33 |
+| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 33 |
+| equivalence, gate-level simulation, crossings | pass | pass | run 33 |
+| slices signed off (levels) | the slice's whole run passes | pass on the signed-off slice's GDS and RTL | run 33 |
+| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.18% VDD (2.18 mV); with the slice 3.14 mV VDD, 2.47 mV VSS | run 33, `make ir-total` |
+| flat timing with the slices' netlists and SPEF | every endpoint met | setup +0.048 ns (crossing); hold +0.033 ns at fast, +0.139 ns at slow | `make flat-timing`, run 33 |
+| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 33 |
 | own-logic utilization | 50% | 19.3% of the free rows at placement | `make check-top`, run 24 |
 | slice channels | 40 um at most | 39.84 um | `make check-final-top`, run 30 |
-| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 257 trunks | `make check-trunks-top`, run 30 |
-| scan shift, four-state simulation | pass | pass on the routed netlist | run 30 |
-| hand-off views and their checks | pass | 7 checks pass, 4 planted faults caught | `make handoff`, run 30 |
+| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 269 trunks | `make check-trunks-top`, run 33 |
+| scan shift, four-state simulation | pass | pass on the routed netlist | run 33 |
+| hand-off views and their checks | pass | pass, with a planted fault caught by each | `make handoff`, run 33 |
 | own cells at synthesis | about 10,000 | 7,279 logic cells, 2,647 flops | c6e376f |
-| power (workload, typical) | | 136.6 mW with the four slices | run 30 |
+| power (workload, typical) | | 138.8 mW with the four slices | run 33 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 98.5% branches; 29 of 30 and 19 of 20 | run 30 |
 
 | design target | specification | measured | source |
 |---|---|---|---|
 | lanes per slice | 2 (1 accepted) | 1 | `vfe_pkg` |
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
-| bench | every run passes | 16 of 16 bench items | run 30 |
+| bench | every run passes | 16 of 16 bench items | run 33 |
 
 Closed: the slice, signed off with every check passing; the clock trunks of both levels; the top's
-setup, hold, DRC, LVS, grid drop and levels; the specification, model, bench and review tables (C1 to
-C5, D1 to D7); the top's outline study (run 25); the routed-database ECO stage; the hand-off views
-with their own checks; the release build; and CI.
-
-Open in release 1.0 and met by the top of run 31, which is not yet part of a release:
-
-* One bank output (`B_DOUT[18]` of `gen_row[1].gen_col[0]`) at 64.88 fF against 64 fF. The ECO read
-  it under the limit on its own extraction, and the final stage's extraction reads it higher. The ECO
-  now also buffers pins within 5% of their limit.
-* `u_cfg.parity_count[31]` at 0.585 ns from the port registers' mean clock arrival against 0.5 ns. It
-  heads a scan chain, and the status counters' useful skew clocked it 0.35 ns late, while the counters
-  kept about 1 ns of setup slack. The skew is gone.
-* Nine register clock pins over 150 ps at the typical corner (worst 347 ps). The tree builder hung
-  these registers straight on branch nets, up to 900 um from the branch buffer, and they now get
-  buffer copies among them.
+timing, electrical and clock checks, DRC, LVS, grid drop and levels; flat timing; the drop of both
+levels together; the specification, model, bench and review tables (C1 to C5, D1 to D7); the top's
+outline study (run 25); the routed-database ECO stage; the hand-off views with their own checks; the
+release build; and CI.
 
 Open, each with a row in `signoff/pending`:
 
-* The top of run 31 has one trunk fault, `clknet_4_12_0_clk_core_regs` on TopMetal1 for 22.6 um,
-  where its global route crosses a Metal5 supply stripe over a bank. The release build has none.
-* Flat hold at the fast corner on 7 fill port inputs (worst -0.054 ns, run 30) and on 6 port inputs
-  (worst -0.066 ns, run 31), which the top's own sign-off meets. The flat run launches the inputs at the mean clock arrival over every register of the flat
-  netlist (1.14 ns), where sign-off counts the top's own registers (1.311 ns), so the flat script's
-  own port budgets are 0.17 ns early.
 * The top's outline is 7.53 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
   top, and the quad arrangement nearest the goal did not route (run 25).
 * The top's own logic fills 19.3% of its free rows against 50%, for the same reason.
+
+Open without a row:
+
 * The slice is 19% above its stated 16,000 cells with the flow's delay mapping.
 * Surviving mutants, within the bars: in the slice, the result buffer's spare entry, which the top
   never fills, and `power_done` without reset; in the top, `lane_start` never issued (the lane's own
   count wraps every 64 samples) and a clock-gate enable without reset. Each changes no port value in
   the bench's runs.
-
-After release 1.0, the top was built again at 3734508 with the fixes of its first three misses
-(registers on branch nets get buffer copies among them, the counters' useful skew is gone, and the ECO
-buffers pins within 5% of their limit), on the release build's signed-off slice (run 31). Its sign-off
-at 0806cb4 gave SIGNOFF OPEN: 29 checks pass and only the die-area goal is open. Setup is +0.134 ns
-and hold +0.052 ns, and every electrical and clock check is met. That build has one trunk fault, a 22.6 um TopMetal1 hop where
-its global route crosses a Metal5 supply stripe over a bank, so exit criterion 2 holds on the release
-build and not on this one. A clean rebuild of both at one commit is the next release.
+* The routed pictures in `doc/` are those of run 30, not drawn again from run 33.
+* During the top's make the slice's final stage and views are sometimes run again, with identical
+  output; the cause was not found.
 
 ## Documents
 
@@ -151,8 +132,8 @@ on planted faults. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, in full
 and with `--release`, then the project's own checks and their planted faults, writes the hand-off
-views and ends with `signoff lock` (`scripts/signoff.sh`). It took 72 minutes at eight threads for
-release 1.0 (run 30) and ends with `N passed, N failed`.
+views and ends with `signoff lock` (`scripts/signoff.sh`). It took 78 minutes at eight threads for
+release 1.1 (run 33) and ends with `N passed, N failed`.
 
 Other targets:
 
