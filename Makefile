@@ -42,12 +42,15 @@ openroad = mkdir -p $(BUILD)/$*/logs && env $(stage_env) $(2) $(OPENROAD) -no_in
 
 # Content stamps
 # A stage reruns only when the hash of its inputs changes. The stamp is rewritten only then, so make sees dates
-# move with content and not with every touch.
+# move with content and not with every touch. The release script runs two makes at once over the slice's stages,
+# so each writes its own scratch copy: with one shared name, one make compared a copy that the other was still
+# writing, replaced the stamp and ran the stage again.
 define stamp
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
-	@echo "$(2)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); \
+	new=$@.$$$$.new; \
+	sha256sum $(filter-out FORCE,$^) $(1) > $$new; \
+	echo "$(2)" >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Aged libraries and the clock rule
