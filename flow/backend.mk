@@ -45,8 +45,13 @@ $(BUILD)/%/6_final.inputs: $(BUILD)/%/5_3_eco.odb flow/stages/finish.tcl flow/st
     $$(if $$(filter vfe_top,$$*),$(BUILD)/vfe_slice/6_final.gds) FORCE
 	$(call stamp)
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.inputs
+# The database is the stage's one target, and the other files follow it. As targets of the same pattern rule,
+# each file that make reached after the stamp's recipe had run was made again, and the slice's final stage ran
+# once more in every later make of the top (run 34).
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs
 	$(call openroad,6_final) flow/stages/finish.tcl
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb ;
 
 # Clock trunk check on the routed block
 # The report stays on failure, and the .ok stamp marks a pass.
