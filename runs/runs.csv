@@ -56,3 +56,5 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 32_clean_rebuild_after_release,2026-12-22,214671b,vfe_top,signoff,0.078,0.000,0.049,0,0,415418,SIGNOFF OPEN (30 pass; die-area goal open); trunk check 0 faults on 269; flat hold -0.010 ns at fill_valid; on the kit's fast library sign-off reads hold -0.003 ns; 85 min at 8 threads
 33_release_build,2026-12-22,acbff57,vfe_slice,signoff,0.639,0.000,0.018,0,0,396900,make signoff from an empty build folder; kit's fast and typical libraries at sign-off; SIGNOFF PASS (29) and with --release (30); trunk check 0 faults on 361
 33_release_build,2026-12-22,acbff57,vfe_top,signoff,0.078,0.000,0.033,0,0,415472,release 1.1; SIGNOFF OPEN (30 pass; only the die-area goal open); trunk check 0 faults on 269; flat setup +0.048 ns and hold +0.033 ns fast; drop of both levels 3.14 mV; 78 min at 8 threads
+34_rebuild_and_make_reruns,2026-12-22,e2f610b,vfe_slice,signoff,0.639,0.000,0.018,0,0,396900,make signoff from an empty build folder on signoff 1.6d; identical to run 33; SIGNOFF PASS (29) and with --release (30); trunk check 0 faults on 361
+34_rebuild_and_make_reruns,2026-12-22,e2f610b,vfe_top,signoff,0.078,0.000,0.033,0,0,415470,SIGNOFF OPEN (30 pass; only the die-area goal open); identical to run 33; trunk check 0 faults on 269; the slice's final stage ran again in eight later makes (cause fixed in c5c4549); 62 min at 8 threads

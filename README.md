@@ -14,10 +14,12 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
-Release 1.1 is commit **acbff57** (tag `v1.1`). All figures below come from one clean rebuild at that
-commit, `make signoff NUM_THREADS=8` from a fresh clone with an empty `build/` (run 33), unless a row
-names another run. The block has one lane per slice, the fallback that the requirements accept, at one
-vector every 16 cycles, and its RTL is frozen at **c6e376f**.
+Release 1.1 is commit **acbff57** (tag `v1.1`). All figures below come from a clean rebuild at
+e2f610b, `make signoff NUM_THREADS=8` from a fresh clone with an empty `build/` (run 34), unless a row
+names another run. Run 34 gave exactly the figures of run 33, the release build at acbff57; the commits
+between them change only documents and the Makefile's stamps. The block has one lane per slice, the
+fallback that the requirements accept, at one vector every 16 cycles, and its RTL is frozen at
+**c6e376f**.
 
 * The slice is **signed off**: SIGNOFF PASS in the normal run and with the release bars.
 * The top is **not signed off**. Its sign-off is SIGNOFF OPEN: 30 checks pass, and the only open item
@@ -37,47 +39,47 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 
 | slice target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 33 |
-| setup slack | 0 or better | +0.639 ns | run 33 |
-| hold slack | 0 or better | +0.018 ns (fast corner), +0.206 ns (slow corner) | run 33 |
-| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 33 |
-| DRC, LVS | clean | 0 violations, LVS pass | run 33 |
-| static IR drop | 0.5% (of 3%) | 0.080% (0.96 mV) | run 33 |
-| outline | near square, at most 648,000 um2 | 804.00 x 805.14 um, 647,333 um2 | run 33 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 34 |
+| setup slack | 0 or better | +0.639 ns | run 34 |
+| hold slack | 0 or better | +0.018 ns (fast corner), +0.206 ns (slow corner) | run 34 |
+| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 34 |
+| DRC, LVS | clean | 0 violations, LVS pass | run 34 |
+| static IR drop | 0.5% (of 3%) | 0.080% (0.96 mV) | run 34 |
+| outline | near square, at most 648,000 um2 | 804.00 x 805.14 um, 647,333 um2 | run 34 |
 | utilization | 58% | 58.1% placed, 64.7% after the tree and routing | `make check-slice`, run 27 |
-| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 361 trunks | `make check-trunks-slice`, run 33 |
-| scan shift, four-state simulation | pass | both pass on the routed netlist | run 33 |
+| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 361 trunks | `make check-trunks-slice`, run 34 |
+| scan shift, four-state simulation | pass | both pass on the routed netlist | run 34 |
 | cells at synthesis | about 16,000 | 19,107 logic cells, 2,773 flops; 15,821 area-mapped | c6e376f |
-| power (workload, typical) | | 24.25 mW | run 33 |
+| power (workload, typical) | | 24.25 mW | run 34 |
 
 | top target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | OPEN: 30 checks pass; the die-area goal is open | run 33 |
-| setup slack | 0 or better | +0.078 ns | run 33 |
-| hold slack | 0 or better | +0.033 ns (fast corner), +0.139 ns (slow corner) | run 33 |
-| slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | no pin over | run 33 |
-| clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 51 ps at typical | run 33 |
-| clock skew at port registers | 0.5 ns | 0.379 ns | run 33 |
-| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 33 |
-| equivalence, gate-level simulation, crossings | pass | pass | run 33 |
-| slices signed off (levels) | the slice's whole run passes | pass on the signed-off slice's GDS and RTL | run 33 |
-| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.18% VDD (2.18 mV); with the slice 3.14 mV VDD, 2.47 mV VSS | run 33, `make ir-total` |
-| flat timing with the slices' netlists and SPEF | every endpoint met | setup +0.048 ns (crossing); hold +0.033 ns at fast, +0.139 ns at slow | `make flat-timing`, run 33 |
-| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 33 |
+| sign-off | SIGNOFF PASS | OPEN: 30 checks pass; the die-area goal is open | run 34 |
+| setup slack | 0 or better | +0.078 ns | run 34 |
+| hold slack | 0 or better | +0.033 ns (fast corner), +0.139 ns (slow corner) | run 34 |
+| slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | no pin over | run 34 |
+| clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 51 ps at typical | run 34 |
+| clock skew at port registers | 0.5 ns | 0.379 ns | run 34 |
+| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 34 |
+| equivalence, gate-level simulation, crossings | pass | pass | run 34 |
+| slices signed off (levels) | the slice's whole run passes | pass on the signed-off slice's GDS and RTL | run 34 |
+| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.18% VDD (2.18 mV); with the slice 3.14 mV VDD, 2.47 mV VSS | run 34, `make ir-total` |
+| flat timing with the slices' netlists and SPEF | every endpoint met | setup +0.048 ns (crossing); hold +0.033 ns at fast, +0.139 ns at slow | `make flat-timing`, run 34 |
+| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 34 |
 | own-logic utilization | 50% | 19.3% of the free rows at placement | `make check-top`, run 24 |
 | slice channels | 40 um at most | 39.84 um | `make check-final-top`, run 30 |
-| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 269 trunks | `make check-trunks-top`, run 33 |
-| scan shift, four-state simulation | pass | pass on the routed netlist | run 33 |
-| hand-off views and their checks | pass | pass, with a planted fault caught by each | `make handoff`, run 33 |
+| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 269 trunks | `make check-trunks-top`, run 34 |
+| scan shift, four-state simulation | pass | pass on the routed netlist | run 34 |
+| hand-off views and their checks | pass | pass, with a planted fault caught by each | `make handoff`, run 34 |
 | own cells at synthesis | about 10,000 | 7,279 logic cells, 2,647 flops | c6e376f |
-| power (workload, typical) | | 138.8 mW with the four slices | run 33 |
+| power (workload, typical) | | 138.8 mW with the four slices | run 34 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 98.5% branches; 29 of 30 and 19 of 20 | run 30 |
 
 | design target | specification | measured | source |
 |---|---|---|---|
 | lanes per slice | 2 (1 accepted) | 1 | `vfe_pkg` |
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
-| bench | every run passes | 16 of 16 bench items | run 33 |
+| bench | every run passes | 16 of 16 bench items | run 34 |
 
 Closed: the slice, signed off with every check passing; the clock trunks of both levels; the top's
 timing, electrical and clock checks, DRC, LVS, grid drop and levels; flat timing; the drop of both
@@ -98,9 +100,8 @@ Open without a row:
   never fills, and `power_done` without reset; in the top, `lane_start` never issued (the lane's own
   count wraps every 64 samples) and a clock-gate enable without reset. Each changes no port value in
   the bench's runs.
-* The routed pictures in `doc/` are those of run 30, not drawn again from run 33.
-* During the top's make the slice's final stage and views are sometimes run again, with identical
-  output; the cause was not found.
+* The release script has not been run again since the final stage's database became its one make
+  target (c5c4549), so its time without the reruns of run 34 is not yet measured.
 
 ## Documents
 
@@ -132,8 +133,8 @@ on planted faults. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, in full
 and with `--release`, then the project's own checks and their planted faults, writes the hand-off
-views and ends with `signoff lock` (`scripts/signoff.sh`). It took 78 minutes at eight threads for
-release 1.1 (run 33) and ends with `N passed, N failed`.
+views and ends with `signoff lock` (`scripts/signoff.sh`). It took 62 minutes at eight threads in run 34
+and ends with `N passed, N failed`.
 
 Other targets:
 
