@@ -15,7 +15,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 .SECONDEXPANSION:
-.PHONY: FORCE ci-flow help longlife signoff views-slice views-top
+.PHONY: FORCE area-slice ci-flow help longlife signoff strip-wires-top views-slice views-top
 
 help:
 	@echo "make synth-slice floorplan-slice global-place-slice place-slice views-slice check-slice"
@@ -154,6 +154,22 @@ $(BUILD)/%/reports/constraints.ok: $(BUILD)/%/3_1_global_place.odb flow/stages/c
 	$(call openroad,constraints_func) flow/stages/constraints.tcl
 	$(call openroad,constraints_shift,SDC_FILE=$(CONSTRAINTS)/$*/shift.sdc) flow/stages/constraints.tcl
 	touch $@
+
+# Area and wire measurements
+# The slice's placed area by unit and kind of cell, and the top's east-west wires in the south strip by group.
+$(BUILD)/vfe_slice/reports/area_by_unit.txt: $(BUILD)/vfe_slice/3_place.odb scripts/area_by_unit.tcl
+	ODB=$< NETLIST=$(BUILD)/vfe_slice/1_synth.v OUT=$@.new $(OPENROAD) -no_init -no_splash -exit scripts/area_by_unit.tcl
+	mv $@.new $@
+	cat $@
+
+$(BUILD)/vfe_top/reports/strip_wires.txt: $(BUILD)/vfe_top/6_final.odb scripts/strip_wires.py
+	$(PYTHON) scripts/strip_wires.py $(BUILD)/vfe_top/6_final.def --lef $(BUILD)/vfe_slice/views/vfe_slice.lef \
+	  --lef $(kit_lef)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef > $@.new
+	mv $@.new $@
+	cat $@
+
+area-slice: $(BUILD)/vfe_slice/reports/area_by_unit.txt ;
+strip-wires-top: $(BUILD)/vfe_top/reports/strip_wires.txt ;
 
 # Layout pictures for the documentation
 kit_lef := $(PDK_ROOT)/ihp-sg13g2/libs.ref
