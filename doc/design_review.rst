@@ -295,3 +295,53 @@ settled them:
        slice's netlist and SPEF, so the view is 22 ps pessimistic there. The hand-off's own check
        compares the top's models with the flat timing of the same paths at their corner.
      - ``make views-slice``, ``make flat-timing`` (run 27); ``make handoff`` (``check_timing_model.py``)
+
+Review of the area recovery after release 1.1
+---------------------------------------------
+
+The plan to bring the top to its die-area goal by a smaller slice and fewer wires in the south strip
+had a review pass of its own, given the requirements, the plan and the release records. The slice
+edge is s and the height cut from the south strip h, both in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - A height cut at an unchanged width leaves the aspect range. With s = 804 and h = 110 the die
+       is 3,429.6 x 2,086.2 um, 1.64:1, and with s = 784 it is still 1.62:1.
+     - high
+     - The cut is bounded by the slice, h at most 1,257.5 - 1.5 s, so that the die stays at 1.6:1
+       or less (``scripts/outline_study.py``).
+     - aspect ratio of the placed top in ``make check-top``
+   * - A2
+     - A gate at 7.15 mm2 would let outlines through that still end SIGNOFF OPEN, while a rebuild
+       puts the release's margins at risk (crossing +0.048 ns, top +0.078 ns, slice hold +0.018 ns).
+     - high
+     - Two gates. The placed slice must reach s at most 752 with h = 128, or s at most 727 with
+       h = 36, with setup within 5% of the period. The top must then reach 6,500,000 um2 at 1.6:1 or
+       less at placement and global route, with no overflow. Closure starts only after both, and
+       otherwise release 1.1 stands.
+     - gate 1: placed slice area, edge and setup; gate 2: the top's die area, aspect, overflow and
+       setup at global route
+   * - A3
+     - The mapping lever counted the whole difference between delay and area mapping, about a tenth
+       of the slice, but most of the extra cells sit in the cones that need the delay mapping. Flop
+       sharing adds select logic, and configuration copies in the slice would add 139 flops.
+     - medium
+     - The mapping lever is put at 3 to 5% and measured by placing a slice so mapped. Flop sharing
+       is counted net of its select logic, and configuration copies go in the top's rows.
+     - placed area of each slice variant (``scripts/area_by_unit.tcl``)
+   * - A4
+     - Opening the slice's TopMetal1 between its straps lets the top route where a filled slice
+       would hold TopMetal1 fill, and a free TopMetal1 track draws the top's trunks off Metal4 and
+       Metal5, as in run 31.
+     - medium
+     - The block draws no metal fill and its limits name no density deck, so the chip's fill goes
+       round the top's wires. The trunks' global route keeps Metal5 as their highest layer.
+     - DRC of both levels at sign-off; ``make check-trunks-top`` on the routed top

@@ -8,9 +8,10 @@ straps. This document gives what the chip needs to place, route, time and test i
 ports and the register map are in the document Ortler-VFE interface, and the reasons behind the
 timing budgets in the document Timing constraints.
 
-Every figure names the run that made it. Those of the routed block come from the release build of
-``v1.0`` (run 30, commit 2c740af) unless they name run 33, the release build of ``v1.1`` (commit
-acbff57), whose clock tree, grid and pins are those of run 30.
+Every figure names the run that made it. Those of the routed block come from the build of release
+1.0 (run 30, commit 2c740af) unless they name run 33, the build of release 1.1 (commit acbff57),
+whose clock tree, grid and pins are those of run 30. The README's release table lists each release
+with its commit and build run.
 
 Views
 -----
@@ -182,7 +183,7 @@ against.
      - 0.591 ns
      - 0.412 and 0.602 ns
 
-The figures come from the release build of ``v1.0`` (run 30): the means from the top's sign-off, and
+The figures come from the build of release 1.0 (run 30): the means from the top's sign-off, and
 the insertions from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off
 Liberty, which ``make handoff`` also prints in its model check. The earliest ``clk_core`` pins are
 the bank SRAMs' clocks, tapped 0.8 ns ahead of their neighbours, and the four slices' clock pins are
@@ -369,7 +370,7 @@ Configuration update. The chip's address map must give the block a 4 KB aligned 
 Known misses
 ------------
 
-The slice is signed off. The top is not: at the release build of ``v1.1`` (run 33, commit acbff57) its
+The slice is signed off. The top is not: at the build of release 1.1 (run 33, commit acbff57) its
 sign-off is SIGNOFF OPEN, and the following are open:
 
 .. list-table::

@@ -14,7 +14,7 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
-Release 1.1 is commit **acbff57** (tag `v1.1`). All figures below come from a clean rebuild at
+Release 1.1 is commit **acbff57**, built in run 33 (see Releases below). All figures below come from a clean rebuild at
 e2f610b, `make signoff NUM_THREADS=8` from a fresh clone with an empty `build/` (run 34), unless a row
 names another run. Run 34 gave exactly the figures of run 33, the release build at acbff57; the commits
 between them change only documents and the Makefile's stamps. The block has one lane per slice, the
@@ -103,6 +103,16 @@ Open without a row:
 * The release script has not been run again since the final stage's database became its one make
   target (c5c4549), so its time without the reruns of run 34 is not yet measured.
 
+## Releases
+
+A release is named by its commit, and its figures come from a clean build of that commit with
+`make signoff`. The repository carries no tags.
+
+| release | commit | build run | slice | top |
+|---|---|---|---|---|
+| 1.0 | 2c740af | run 30 | SIGNOFF PASS | FAIL, 28 checks pass (SRAM pin capacitance, port skew, typical clock slew, die-area goal) |
+| 1.1 | acbff57 | run 33, repeated at e2f610b by run 34 | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open |
+
 ## Documents
 
 | document | contents |
@@ -133,8 +143,10 @@ on planted faults. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, in full
 and with `--release`, then the project's own checks and their planted faults, writes the hand-off
-views and ends with `signoff lock` (`scripts/signoff.sh`). It took 62 minutes at eight threads in run 34
-and ends with `N passed, N failed`.
+views and ends with `signoff lock` (`scripts/signoff.sh`). It ends with `N passed, N failed`. Its time
+is a figure of the run and the machine, not of the block: run 34 took 62 minutes at eight threads, and
+a rebuild at 781138f on another machine of 15 cores took 142 minutes at eight threads, 60 of them in
+the top's layout and 54 in its sign-off.
 
 Other targets:
 
@@ -147,6 +159,8 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff/`: the top's abstract LEF, its Liberty at each corner, the netlists and per-corner SPEF of both levels, the stand-alone SDC of both modes, the slice's views, and their own checks with a planted fault each |
 | `make check-rail-vias-top` | the longest stretch of every Metal1 rail without a via, against 45 um |
 | `make check-slice`, `make check-top` | floorplan and scan targets on the placed block |
+| `make area-slice` | the placed slice's cell area by unit, split into flops, clock gates, logic and repair buffers |
+| `make strip-wires-top` | the routed top's east-west signal wires in the south strip, grouped into results, configuration and others, with the busiest cut |
 | `make check-final-slice`, `make check-final-top` | the same targets on the routed block |
 | `make check-trunks-slice`, `make check-trunks-top` | every clock trunk on Metal4 and Metal5 at double width and spacing |
 | `make scan-sim-slice`, `make scan-sim-top` | scan shift simulation through every chain of the routed netlist |
