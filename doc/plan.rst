@@ -463,7 +463,7 @@ Cycle 0 below is the cycle in which ``lane_start`` is at the slice port.
    * - s + 15
      - divisor ``Dn`` aligned from the finished product and stored
    * - s + 3 + 2i, s + 4 + 2i
-     - CORDIC step i (0 to 15): shifted operands and arctangent, then the three adds
+     - CORDIC step i (0 to 15): shifted operands and the add of z, then the adds of x and y
    * - s + 35 + 2j, s + 36 + 2j
      - divider step j (0 to 12): low half, then high half of the remainder; step 0 forms M - 2 Dn,
        whose sign gives saturation
