@@ -482,18 +482,45 @@ that stage. An assertion flags an angle that arrives while its stage is still bu
 divisor is needed for 46 cycles, so the divider keeps three divisors and uses them in turn. The last
 CORDIC step adds 2 to z, so z[17:2] is already the rounded phase.
 
-The lane holds the phases, coherences, power, tag and parity flag of a pixel stable for at least 16
-cycles after ``pixel_ready``, and the solver copies them within that time. The next pixel's angle 0
-result arrives 17 cycles after the pulse.
-
 The solver runs a fixed schedule from t = 0, the cycle after ``pixel_ready``, and pushes the result
 word into the result buffer at t = 104, 105 cycles after ``pixel_ready``. Pixels start on the
 64-cycle grid, and every step of the schedule, product, normalization and divider step alike, has
 its own value of t mod 64, so two pixels overlap without conflicts. An assertion flags a pixel that
 starts off the grid. One multiplier forms all 58 products of a pixel, and one accumulator, one
 normalizer and one divider serve all sums, so the solver holds about a third fewer cells than the
-two-multiplier solver of the 32-cycle grid. The fields of the pixel are copied from the lane within
-16 cycles of ``pixel_ready``, and the configuration inputs must stay stable until the push.
+two-multiplier solver of the 32-cycle grid. The configuration inputs must stay stable until the push.
+
+The lane keeps each field of a pixel until the next pixel's value replaces it, and the solver reads
+most fields in the lane's registers rather than keeping copies. Only the phase and weight of angle 0
+are copied at the intake, together with the hypothesis members and the weight sum, because the lane
+replaces angle 0 long before its last use. The power, tag and parity flag go straight from the lane
+into the result fields at t = 44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field in the lane
+     - last read by the solver
+     - replaced by the next pixel
+   * - phase and coherence of angle 0
+     - at the intake
+     - t = 16
+   * - phase and coherence of angle 1
+     - t = 30
+     - t = 31
+   * - phase and coherence of angle 2
+     - t = 32
+     - t = 48
+   * - phase and coherence of angle 3
+     - t = 33
+     - t = 63
+   * - power, tag and parity flag
+     - t = 44
+     - t = 48
+
+V takes angle 1 first, at t = 30, the last cycle before the lane replaces it, and then angles 0, 2
+and 3. The slice's unit test checks each of these holds in the lane, and the solver's unit test
+drives each field for exactly that long.
 
 A product issued at t is resolved at t + 2, aligned to its reference at t + 3 and accumulated at
 t + 4. WX, WZ and V are taken from the alignment stage at t + 3. All sums of the normal equations are
@@ -518,7 +545,7 @@ exact.
      - a01g^2 (straight from the normalizer), a00 * a11
      - det
    * - 30-33
-     - w_a * (phi_a XOR 2^15)
+     - w_a * (phi_a XOR 2^15), angles 1, 0, 2, 3
      - V_a
    * - 34, 35
      - velocity products of the pixel before (its t = 98, 99)

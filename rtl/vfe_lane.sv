@@ -406,9 +406,11 @@ module vfe_lane (
   end
 
   // Hand-over to the solver
-  // Power, tag and parity move to the port registers with the angle 2 result. That is 16 cycles
-  // before the pulse, after the previous pixel's 16 cycles of hold, and before the next pixel
-  // overwrites the held copies (sample 63 of the next pixel comes 14 cycles later).
+  // The solver reads most fields here, up to 45 cycles after the pulse, so every register keeps its
+  // pixel until the next pixel's value arrives. Power, tag and parity move to the port registers
+  // with the angle 2 result, 16 cycles before the pulse and 3 cycles after the solver has read the
+  // previous pixel's, and before the next pixel overwrites the held copies (sample 63 of the next
+  // pixel comes 14 cycles later).
   logic gclk_pixel_info;
   logic info_load;
 

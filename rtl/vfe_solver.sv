@@ -137,7 +137,7 @@ module vfe_solver
   localparam int ADJUST_T    = 35;
   localparam int SINGULAR_T  = 36;
   localparam int DIV_T       = 39;
-  localparam int COPY_T      = 56;
+  localparam int COPY_T      = 44;
   localparam int KEEP_T      = 62;
   localparam int CHOICE_T    = 68;
   localparam int PUSH_T      = 104;
@@ -159,7 +159,8 @@ module vfe_solver
   // adjugate products at 36-47, the residual terms at 53-57 and 59-63, the velocities at 98-99.
   // Hypothesis h is 0, 1 for +1 and 2 for -1. t = 58 stays free, so that the choice of +1 is registered
   // before the first term of -1 reaches the accumulator. The velocities take the first free slots
-  // after the choice, 34 and 35 of the next pixel, while their mantissas are still held.
+  // after the choice, 34 and 35 of the next pixel, while their mantissas are still held. V takes angle 1
+  // first, at t = 30, because the lane replaces it after that cycle.
   function automatic product_t product_at(input int t);
     product_t p;
     int       h;
@@ -192,7 +193,7 @@ module vfe_solver
     end else if (t >= 30 && t < 34) begin
       p.a     = 4'(A_W);
       p.b     = 4'(B_PHIV);
-      p.angle = 2'(t - 30);
+      p.angle = t == 30 ? 2'd1 : t == 31 ? 2'd0 : 2'(t - 30);
       p.op    = OP_V;
     end else if (t >= 36 && t < 48) begin
       h = (t - 36) / 4;
@@ -295,6 +296,7 @@ module vfe_solver
   function automatic control_t control_at(input int t);
     control_t c;
     product_t p;
+    logic     first;
     c = '0;
 
     // Issue. An idle slot selects no operand.
@@ -322,10 +324,11 @@ module vfe_solver
     p = product_at(t - 3);
     c.negate = p.op == OP_LOAD_NEG || p.op == OP_SUB || p.op == OP_RESUME;
     if (is_op(p, OP_WX, OP_V)) begin
+      first                       = p.op == OP_V ? t - 3 == 30 : p.angle == 2'd0;
       c.capture                   = {p.op == OP_WZ, p.op == OP_WX};
       c.capture_hot[p.angle]      = 1'b1;
-      c.side_x_keep               = p.op != OP_WZ && p.angle != 2'd0;
-      c.side_z_keep               = p.op == OP_WZ && p.angle != 2'd0;
+      c.side_x_keep               = p.op != OP_WZ && !first;
+      c.side_z_keep               = p.op == OP_WZ && !first;
       c.side_x_write              = p.op != OP_WZ;
       if (p.op == OP_WX) c.x_write[p.angle] = 1'b1;
       if (p.op == OP_WZ) c.z_write[p.angle] = 1'b1;
@@ -480,15 +483,19 @@ module vfe_solver
     end
   end
 
-  // Pixel intake: phases, weights, hypothesis members and the fields carried to the result
+  // Pixel intake: the phase and weight of angle 0, hypothesis members and the weight sum
+  // The lane replaces angle 0 at t = 16, angle 1 at t = 31, angle 2 and the power, tag and parity at t = 48,
+  // and angle 3 at t = 63. Only angle 0 is needed longer, so the other fields are read from the lane.
   logic               gclk_intake;
   logic signed [15:0] phi [4];
   logic [11:0]        w [4];
+  logic signed [15:0] phi_first;
+  logic [11:0]        w_first;
   logic [3:0]         neg;
   logic [3:0]         pos;
   logic               valid_p;
   logic               valid_m;
-  logic [24:0]        info_lane;
+  logic [13:0]        coh_total;
   logic [3:0]         new_neg;
   logic [3:0]         new_pos;
 
@@ -507,27 +514,29 @@ module vfe_solver
   );
 
   always_ff @(posedge gclk_intake) begin
-    for (int a = 0; a < 4; a++) begin
-      phi[a] <= pixel_phase[16*a +: 16];
-      w[a]   <= pixel_coh[12*a +: 12];
-    end
+    phi_first <= pixel_phase[15:0];
+    w_first   <= pixel_coh[11:0];
     neg       <= new_neg;
     pos       <= new_pos;
     valid_p   <= cfg_alias_en && new_neg != '0 && new_neg != '1;
     valid_m   <= cfg_alias_en && new_pos != '0 && new_pos != '1;
-    info_lane <= {pixel_parity, pixel_power, pixel_tag};
+    coh_total <= 14'(pixel_coh[11:0]) + 14'(pixel_coh[23:12]) + 14'(pixel_coh[35:24]) + 14'(pixel_coh[47:36]);
+  end
+
+  always_comb begin
+    phi[0] = phi_first;
+    w[0]   = w_first;
+    for (int a = 1; a < 4; a++) begin
+      phi[a] = pixel_phase[16*a +: 16];
+      w[a]   = pixel_coh[12*a +: 12];
+    end
   end
 
   // Result fields for the second window, with the pixel coherence and the low flag. The weight sum is
-  // registered ahead of the compare with cfg_coh_min, whose pins are far from the weights.
-  logic [13:0] coh_total;
+  // registered at the intake, ahead of the compare with cfg_coh_min, whose pins are far from the weights.
   logic [37:0] info_late;
   logic        valid_m_late;
   logic        gclk_copy;
-
-  always_ff @(posedge gclk) begin
-    coh_total <= 14'(w[0]) + 14'(w[1]) + 14'(w[2]) + 14'(w[3]);
-  end
 
   vfe_clock_gate u_gate_copy (
     .clk         (clk),
@@ -538,7 +547,7 @@ module vfe_solver
 
   // Fields: low, parity, coherence, power, tag
   always_ff @(posedge gclk_copy) begin
-    info_late    <= {coh_total[13:4] < cfg_coh_min, info_lane[24], coh_total[13:2], info_lane[23:0]};
+    info_late    <= {coh_total[13:4] < cfg_coh_min, pixel_parity, coh_total[13:2], pixel_power, pixel_tag};
     valid_m_late <= valid_m;
   end
 

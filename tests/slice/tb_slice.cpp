@@ -27,27 +27,26 @@ struct Config {
   int alias_en;
 };
 
-// Hand-over to the solver as the lane drives it
+// Hand-over to the solver as the lane drives it: angles 0 to 3, then power, parity and tag
 struct Handover {
-  uint64_t phase;
-  uint64_t coh;
-  uint32_t power;
-  uint32_t parity;
-  uint32_t tag;
-  bool operator!=(const Handover &o) const {
-    return phase != o.phase || coh != o.coh || power != o.power || parity != o.parity || tag != o.tag;
-  }
+  uint64_t field[5];
 };
 
 static Handover handover(const Vvfe_slice___024root *root) {
-  return {root->vfe_slice__DOT__pixel_phase, root->vfe_slice__DOT__pixel_coh, root->vfe_slice__DOT__pixel_power,
-          root->vfe_slice__DOT__pixel_parity, root->vfe_slice__DOT__pixel_tag};
+  Handover h{};
+  for (int a = 0; a < 4; ++a) {
+    h.field[a] = ((root->vfe_slice__DOT__pixel_phase >> (16 * a)) & 0xFFFF) |
+                 (((root->vfe_slice__DOT__pixel_coh >> (12 * a)) & 0xFFF) << 16);
+  }
+  h.field[4] = root->vfe_slice__DOT__pixel_power | (uint64_t(root->vfe_slice__DOT__pixel_parity) << 16) |
+               (uint64_t(root->vfe_slice__DOT__pixel_tag) << 17);
+  return h;
 }
 
 // The top takes every result within this many cycles of its res_valid
 static const int READY_WAIT = 16;
-// The lane's hand-over stays stable for this many cycles after pixel_ready
-static const int HOLD_CYCLES = 16;
+// The lane's hand-over stays stable for this many cycles after pixel_ready, field by field
+static const int HOLD_CYCLES[5] = {16, 31, 48, 63, 48};
 
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
@@ -138,7 +137,7 @@ int main(int argc, char **argv) {
   uint64_t last_pulse = 0;
   bool pulse_seen = false;
   bool was_ready = false;
-  int hold_left = 0;
+  int hold_left[5] = {0, 0, 0, 0, 0};
   Handover held{};
 
   auto fail = [&](uint64_t cycle, const char *what) {
@@ -157,7 +156,7 @@ int main(int argc, char **argv) {
         issued.clear();
         outstanding = 0;
         pulse_seen = false;
-        hold_left = 0;
+        for (int &left : hold_left) left = 0;
         for (size_t k = 0; k < pixels.size(); ++k) cut[k] = cut[k] || pixels[k].start <= r + 3;
       }
     }
@@ -209,17 +208,22 @@ int main(int argc, char **argv) {
     // Settle the inputs while the clock is low, so that clock gate latches see them before the edge
     top.eval();
 
-    // Hand-over contract: one-cycle pulses on the 64-cycle grid, data stable for 16 cycles after
+    // Hand-over contract: one-cycle pulses on the 64-cycle grid, each field stable for its hold after
     bool pulse = root->vfe_slice__DOT__pixel_ready;
-    if (hold_left > 0) {
-      if (handover(root) != held) fail(cycle, "pixel hand-over changed within 16 cycles of pixel_ready");
-      --hold_left;
+    Handover now = handover(root);
+    for (int f = 0; f < 5; ++f) {
+      if (hold_left[f] > 0) {
+        if (now.field[f] != held.field[f]) fail(cycle, "pixel hand-over changed within its hold after pixel_ready");
+        --hold_left[f];
+      }
     }
     if (pulse && !in_reset) {
       if (pulse_seen && (cycle - last_pulse < 64 || (cycle - last_pulse) % 64 != 0)) {
         fail(cycle, "pixel_ready off the 64-cycle grid");
       }
-      if (hold_left > 0) fail(cycle, "pixel_ready within the hold of the pixel before");
+      for (int left : hold_left) {
+        if (left > 0) fail(cycle, "pixel_ready within the hold of the pixel before");
+      }
       if (issued.empty()) {
         fail(cycle, "pixel_ready without a pixel");
       } else {
@@ -228,8 +232,8 @@ int main(int argc, char **argv) {
         latency_min = std::min(latency_min, latency);
         latency_max = std::max(latency_max, latency);
       }
-      held = handover(root);
-      hold_left = HOLD_CYCLES;
+      held = now;
+      for (int f = 0; f < 5; ++f) hold_left[f] = HOLD_CYCLES[f];
       last_pulse = cycle;
       pulse_seen = true;
     }
