@@ -490,6 +490,12 @@ starts off the grid. One multiplier forms all 58 products of a pixel, and one ac
 normalizer and one divider serve all sums, so the solver holds about a third fewer cells than the
 two-multiplier solver of the 32-cycle grid. The configuration inputs must stay stable until the push.
 
+Each cycle's control comes from a table over the 128 values of t. The selects that steer a datapath
+(multiplier operands, alignment amounts, exponent sums, normalizer modes) are registered from the
+next slot's entry as one-hot bits, so that no decode lies ahead of their muxes. Clock gate enables
+and single steps are decoded from the present slot, because their gates and enables have most of
+the cycle to spare.
+
 The lane keeps each field of a pixel until the next pixel's value replaces it, and the solver reads
 most fields in the lane's registers rather than keeping copies. Only the phase and weight of angle 0
 are copied at the intake, together with the hypothesis members and the weight sum, because the lane

@@ -413,6 +413,37 @@ module vfe_solver
 
   localparam control_table_t CONTROL = control_table();
 
+  // Clock gate enables and single steps, which are decoded from the slot in their own cycle. Selects that
+  // steer a datapath stay registered as one-hot bits, so no decode lies ahead of their muxes.
+  function automatic control_t slot_fields();
+    control_t m;
+    m                = '0;
+    m.x_write        = '1;
+    m.z_write        = '1;
+    m.side_x_write   = 1'b1;
+    m.acc_write      = 1'b1;
+    m.velocity_write = '1;
+    m.n1             = 1'b1;
+    m.n2             = 1'b1;
+    m.n3             = 1'b1;
+    m.shift_write    = 1'b1;
+    m.exp_write      = '1;
+    m.mant_write     = '1;
+    m.max_write      = 1'b1;
+    m.pair_write     = 1'b1;
+    m.adjust         = '1;
+    m.div_write      = 1'b1;
+    m.dl_write       = 1'b1;
+    m.copy           = 1'b1;
+    m.singular       = 1'b1;
+    m.keep           = 1'b1;
+    m.choice         = 1'b1;
+    m.push           = 1'b1;
+    return m;
+  endfunction
+
+  localparam control_t SLOT_FIELDS = slot_fields();
+
   logic gclk;
 
   // Schedule: slot = t mod 64, and window[w] marks a pixel at t = 64w .. 64w + 63 (window 1 ends at the push)
@@ -461,6 +492,8 @@ module vfe_solver
   logic [1:0] best;
   control_t   ctrl;
   control_t   ctrl_next;
+  control_t   ctrl_q;
+  control_t   ctrl_slot;
 
   always_comb begin
     ctrl_next = (window_next[0] ? CONTROL[{1'b0, slot_next}] : control_t'(0))
@@ -477,11 +510,17 @@ module vfe_solver
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl <= '0;
+      ctrl_q <= '0;
     end else begin
-      ctrl <= ctrl_next;
+      ctrl_q <= ctrl_next & ~SLOT_FIELDS;
     end
   end
+
+  // The slot and window registers load from the same next values as the control word, so the table
+  // read at the present slot gives exactly the bits that a registered word would hold
+  assign ctrl_slot = (window[0] ? CONTROL[{1'b0, slot}] : control_t'(0))
+                   | (window[1] ? CONTROL[{1'b1, slot}] : control_t'(0));
+  assign ctrl      = ctrl_q | (ctrl_slot & SLOT_FIELDS);
 
   // Pixel intake: the phase and weight of angle 0, hypothesis members and the weight sum
   // The lane replaces angle 0 at t = 16, angle 1 at t = 31, angle 2 and the power, tag and parity at t = 48,
