@@ -177,8 +177,15 @@ module vfe_angle (
   assign x_shift  = rot_a_y >>> rot_a_step;
   assign y_shift  = rot_a_x >>> rot_a_step;
 
+  // The table is read with the step masked by the stage's valid bit, which changes nothing in use. Read
+  // straight from the step register, it becomes a ROM whose read register synthesis moves in front of
+  // it, 16 flops in place of the step's 4.
+  logic [3:0] atan_step;
+
+  assign atan_step = rot_a_step & {4{rot_a_valid}};
+
   always_comb begin
-    case (rot_a_step)
+    case (atan_step)
       4'd0:    atan = 18'd32768;
       4'd1:    atan = 18'd19344;
       4'd2:    atan = 18'd10221;
