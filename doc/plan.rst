@@ -602,6 +602,31 @@ DZ * 2^16 of the valid hypotheses, so one lead gives sbx and sbz.
      - 42 to 52, even
      - 45 to 55, odd
 
+Seven mantissa registers hold these values in turn. An n takes the register of a mantissa of A as
+soon as that has been read for the last time. After the final choice the chosen nx and nz are
+copied at t = 69 into the registers of dm and of nz of +1, because the velocity products at t = 98
+and 99 come after the next pixel has written its own mantissas of A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - values, with the t of the write and of the last read
+   * - 0
+     - a11 (23, 44), then nx of hypothesis 0 (45, 69)
+   * - 1
+     - a00 (19, 46), then nz of hypothesis 0 (47, 69)
+   * - 2
+     - a01 (27, 47), then nx of +1 (49, 69)
+   * - 3
+     - dm (39, 59), then the chosen nx (69, 98)
+   * - 4
+     - nz of +1 (51, 69), then the chosen nz (69, 99)
+   * - 5
+     - nx of -1 (53, 69)
+   * - 6
+     - nz of -1 (55, 69)
+
 The reciprocal divider is loaded at t = 39 and takes 18 non-restoring steps at t = 40 to 57. The
 exponent sums (the offsets of the adjugate pairs, the column offsets and the velocity bounds) share
 one adder at t = 34 to 37, 60 and 61. The choice of +1 against hypothesis 0 is made at t = 62 and the
