@@ -452,7 +452,7 @@ Cycle 0 below is the cycle in which ``lane_start`` is at the slice port.
    * - 16a + 18
      - sums of angle a complete and held, since resolving their carries takes most of a cycle
    * - 16a + 19
-     - 2 R1 and R0 formed from the held sums into the lane's hand-over register
+     - 2 R1 formed from the held sums into the lane's hand-over register, while R0 stays in its held register
    * - s
      - angle a enters the angle unit: s = c for odd angles and s = c + 1 for even ones; lead of
        2 R1 found
@@ -819,9 +819,11 @@ band from the macros' LEF sizes.
 Slice
 ~~~~~
 
-The RTL is frozen at c6e376f. The slice's outline is frozen with it at 804.00 x 805.14 um, a core of 783.84 x 782.46 um that
-the one-lane scan netlist fills to 58% with its placed cells, repair buffers included. The top is
-built around this outline, so later netlists do not resize it. The lane's pins sit on the north edge,
+The slice's outline was frozen with the RTL of c6e376f at 804.00 x 805.14 um, a core of 783.84 x
+782.46 um that the one-lane scan netlist of c6e376f fills to 58% with its placed cells, repair
+buffers included. The top is built around this outline, so later netlists do not resize it. The
+netlist with shared storage (see Sizes and margins) fills it to 55.2%, below the floorplan check's
+58% target, until the outline is derived again. The lane's pins sit on the north edge,
 facing the crossbar strip, with ``lane_data`` in the west half, the clock and reset at the centre,
 and ``lane_tag``, ``lane_valid`` and ``lane_start`` in the east half. Result, scan and configuration
 pins sit on the south edge. Placement puts the lane's correlator along the north edge (north-west),
@@ -1009,6 +1011,11 @@ Slice
    The delay mapping adds about a fifth, mostly in the adders and multiplexers that it speeds up. The
    scan netlist placed 356,277 um2 of cells with its repair buffers, so at 58% the core is 783.84 x
    782.46 um and the die 804.00 x 805.14 um, near square.
+
+   Sharing storage over the 64-cycle schedule (the lane's held totals as the angle unit's input, the
+   solver reading most pixel fields in the lane, slot-decoded gate enables, seven mantissa registers)
+   brings the slice to 2,507 flops and 74 clock gates. It then places at 338,787 um2 in the same
+   outline, with the worst setup slack at placement at +0.316 ns against +0.299 ns before.
 
 Top outline
    The slice row is 4 x 804.00 um of slices plus three channels of 39.84 um, 3,335.5 um, wider than
