@@ -452,7 +452,8 @@ Cycle 0 below is the cycle in which ``lane_start`` is at the slice port.
    * - 16a + 18
      - sums of angle a complete and held, since resolving their carries takes most of a cycle
    * - 16a + 19
-     - 2 R1 formed from the held sums into the lane's hand-over register, while R0 stays in its held register
+     - 2 R1 formed from the held sums into the lane's hand-over register, while R0 stays in its
+       held register
    * - s
      - angle a enters the angle unit: s = c for odd angles and s = c + 1 for even ones; lead of
        2 R1 found
