@@ -452,7 +452,8 @@ Cycle 0 below is the cycle in which ``lane_start`` is at the slice port.
    * - 16a + 18
      - sums of angle a complete and held, since resolving their carries takes most of a cycle
    * - 16a + 19
-     - 2 R1 and R0 formed from the held sums into the lane's hand-over register
+     - 2 R1 formed from the held sums into the lane's hand-over register, while R0 stays in its
+       held register
    * - s
      - angle a enters the angle unit: s = c for odd angles and s = c + 1 for even ones; lead of
        2 R1 found
@@ -463,7 +464,7 @@ Cycle 0 below is the cycle in which ``lane_start`` is at the slice port.
    * - s + 15
      - divisor ``Dn`` aligned from the finished product and stored
    * - s + 3 + 2i, s + 4 + 2i
-     - CORDIC step i (0 to 15): shifted operands and arctangent, then the three adds
+     - CORDIC step i (0 to 15): shifted operands and the add of z, then the adds of x and y
    * - s + 35 + 2j, s + 36 + 2j
      - divider step j (0 to 12): low half, then high half of the remainder; step 0 forms M - 2 Dn,
        whose sign gives saturation
@@ -482,18 +483,51 @@ that stage. An assertion flags an angle that arrives while its stage is still bu
 divisor is needed for 46 cycles, so the divider keeps three divisors and uses them in turn. The last
 CORDIC step adds 2 to z, so z[17:2] is already the rounded phase.
 
-The lane holds the phases, coherences, power, tag and parity flag of a pixel stable for at least 16
-cycles after ``pixel_ready``, and the solver copies them within that time. The next pixel's angle 0
-result arrives 17 cycles after the pulse.
-
 The solver runs a fixed schedule from t = 0, the cycle after ``pixel_ready``, and pushes the result
 word into the result buffer at t = 104, 105 cycles after ``pixel_ready``. Pixels start on the
 64-cycle grid, and every step of the schedule, product, normalization and divider step alike, has
 its own value of t mod 64, so two pixels overlap without conflicts. An assertion flags a pixel that
 starts off the grid. One multiplier forms all 58 products of a pixel, and one accumulator, one
 normalizer and one divider serve all sums, so the solver holds about a third fewer cells than the
-two-multiplier solver of the 32-cycle grid. The fields of the pixel are copied from the lane within
-16 cycles of ``pixel_ready``, and the configuration inputs must stay stable until the push.
+two-multiplier solver of the 32-cycle grid. The configuration inputs must stay stable until the push.
+
+Each cycle's control comes from a table over the 128 values of t. The selects that steer a datapath
+(multiplier operands, alignment amounts, exponent sums, normalizer modes) are registered from the
+next slot's entry as one-hot bits, so that no decode lies ahead of their muxes. Clock gate enables
+and single steps are decoded from the present slot, because their gates and enables have most of
+the cycle to spare.
+
+The lane keeps each field of a pixel until the next pixel's value replaces it, and the solver reads
+most fields in the lane's registers rather than keeping copies. Only the phase and weight of angle 0
+are copied at the intake, together with the hypothesis members and the weight sum, because the lane
+replaces angle 0 long before its last use. The power, tag and parity flag go straight from the lane
+into the result fields at t = 44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field in the lane
+     - last read by the solver
+     - replaced by the next pixel
+   * - phase and coherence of angle 0
+     - at the intake
+     - t = 16
+   * - phase and coherence of angle 1
+     - t = 30
+     - t = 31
+   * - phase and coherence of angle 2
+     - t = 32
+     - t = 48
+   * - phase and coherence of angle 3
+     - t = 33
+     - t = 63
+   * - power, tag and parity flag
+     - t = 44
+     - t = 48
+
+V takes angle 1 first, at t = 30, the last cycle before the lane replaces it, and then angles 0, 2
+and 3. The slice's unit test checks each of these holds in the lane, and the solver's unit test
+drives each field for exactly that long.
 
 A product issued at t is resolved at t + 2, aligned to its reference at t + 3 and accumulated at
 t + 4. WX, WZ and V are taken from the alignment stage at t + 3. All sums of the normal equations are
@@ -518,7 +552,7 @@ exact.
      - a01g^2 (straight from the normalizer), a00 * a11
      - det
    * - 30-33
-     - w_a * (phi_a XOR 2^15)
+     - w_a * (phi_a XOR 2^15), angles 1, 0, 2, 3
      - V_a
    * - 34, 35
      - velocity products of the pixel before (its t = 98, 99)
@@ -568,6 +602,31 @@ DZ * 2^16 of the valid hypotheses, so one lead gives sbx and sbz.
    * - nx, nz of hypotheses 0, +1 and -1
      - 42 to 52, even
      - 45 to 55, odd
+
+Seven mantissa registers hold these values in turn. An n takes the register of a mantissa of A as
+soon as that has been read for the last time. After the final choice the chosen nx and nz are
+copied at t = 69 into the registers of dm and of nz of +1, because the velocity products at t = 98
+and 99 come after the next pixel has written its own mantissas of A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - values, with the t of the write and of the last read
+   * - 0
+     - a11 (23, 44), then nx of hypothesis 0 (45, 69)
+   * - 1
+     - a00 (19, 46), then nz of hypothesis 0 (47, 69)
+   * - 2
+     - a01 (27, 47), then nx of +1 (49, 69)
+   * - 3
+     - dm (39, 59), then the chosen nx (69, 98)
+   * - 4
+     - nz of +1 (51, 69), then the chosen nz (69, 99)
+   * - 5
+     - nx of -1 (53, 69)
+   * - 6
+     - nz of -1 (55, 69)
 
 The reciprocal divider is loaded at t = 39 and takes 18 non-restoring steps at t = 40 to 57. The
 exponent sums (the offsets of the adjugate pairs, the column offsets and the velocity bounds) share
@@ -761,9 +820,11 @@ band from the macros' LEF sizes.
 Slice
 ~~~~~
 
-The RTL is frozen at c6e376f. The slice's outline is frozen with it at 804.00 x 805.14 um, a core of 783.84 x 782.46 um that
-the one-lane scan netlist fills to 58% with its placed cells, repair buffers included. The top is
-built around this outline, so later netlists do not resize it. The lane's pins sit on the north edge,
+The slice's outline was frozen with the RTL of c6e376f at 804.00 x 805.14 um, a core of 783.84 x
+782.46 um that the one-lane scan netlist of c6e376f fills to 58% with its placed cells, repair
+buffers included. The top is built around this outline, so later netlists do not resize it. The
+netlist with shared storage (see Sizes and margins) fills it to 55.2%, below the floorplan check's
+58% target, until the outline is derived again. The lane's pins sit on the north edge,
 facing the crossbar strip, with ``lane_data`` in the west half, the clock and reset at the centre,
 and ``lane_tag``, ``lane_valid`` and ``lane_start`` in the east half. Result, scan and configuration
 pins sit on the south edge. Placement puts the lane's correlator along the north edge (north-west),
@@ -951,6 +1012,11 @@ Slice
    The delay mapping adds about a fifth, mostly in the adders and multiplexers that it speeds up. The
    scan netlist placed 356,277 um2 of cells with its repair buffers, so at 58% the core is 783.84 x
    782.46 um and the die 804.00 x 805.14 um, near square.
+
+   Sharing storage over the 64-cycle schedule (the lane's held totals as the angle unit's input, the
+   solver reading most pixel fields in the lane, slot-decoded gate enables, seven mantissa registers)
+   brings the slice to 2,507 flops and 74 clock gates. It then places at 338,787 um2 in the same
+   outline, with the worst setup slack at placement at +0.316 ns against +0.299 ns before.
 
 Top outline
    The slice row is 4 x 804.00 um of slices plus three channels of 39.84 um, 3,335.5 um, wider than
