@@ -2,13 +2,13 @@
 # Each script prints a last line NAME PASS or NAME FAIL and exits nonzero on a failure.
 
 test-slice:
-	tests/slice/run.sh $(BUILD)/slice_unit
+	NUM_THREADS=$(NUM_THREADS) tests/slice/run.sh $(BUILD)/slice_unit
 
 test-solver:
-	tests/solver/run.sh $(BUILD)/solver_unit
+	NUM_THREADS=$(NUM_THREADS) tests/solver/run.sh $(BUILD)/solver_unit
 
 test-top-dev:
-	tests/top_dev/run.sh $(BUILD)/top_dev
+	NUM_THREADS=$(NUM_THREADS) tests/top_dev/run.sh $(BUILD)/top_dev
 
 test-units: test-slice test-solver test-top-dev
 

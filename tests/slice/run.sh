@@ -16,7 +16,7 @@ finish() {
 mkdir -p "$OUT" || finish FAIL
 "$PY" "$ROOT/tests/slice/gen_stimulus.py" "$OUT/stimulus.txt" "$SEED" || finish FAIL
 
-verilator --cc --exe --build -j 4 -O1 --assert --public-flat-rw --top-module vfe_slice \
+verilator --cc --exe --build -j "${NUM_THREADS:-4}" -O1 --assert --public-flat-rw --top-module vfe_slice \
   -Mdir "$OUT/obj" -o tb_slice \
   "$ROOT/rtl/vfe_pkg.sv" "$ROOT/rtl/vfe_clock_gate.sv" "$ROOT/tests/slice/sg13g2_slgcp_1.v" \
   "$ROOT/rtl/vfe_compressor.sv" "$ROOT/rtl/vfe_adder.sv" "$ROOT/rtl/vfe_square.sv" "$ROOT/rtl/vfe_mult.sv" \

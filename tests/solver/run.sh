@@ -19,7 +19,7 @@ mkdir -p "$OUT" || fail "cannot make $OUT"
 command -v verilator > /dev/null || fail "verilator not found"
 "$PY" "$ROOT/tests/solver/gen_stimulus.py" "$OUT/stimulus.txt" "$SEED" || fail "stimulus generation failed"
 
-verilator --cc --exe --build -j 4 -O1 --assert --top-module vfe_solver \
+verilator --cc --exe --build -j "${NUM_THREADS:-4}" -O1 --assert --top-module vfe_solver \
   -Mdir "$OUT/obj" -o tb_solver \
   "$ROOT/rtl/vfe_pkg.sv" "$ROOT/rtl/vfe_clock_gate.sv" "$ROOT/tests/slice/sg13g2_slgcp_1.v" \
   "$ROOT/rtl/vfe_compressor.sv" "$ROOT/rtl/vfe_adder.sv" \

@@ -50,7 +50,7 @@ own="$own|vfe_cfg_core|vfe_ahb_regs|vfe_bank_channel"
 simulate() {
   local name=$1
   shift
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
+  if ! verilator --binary --timing -j "${NUM_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --assert \
       -Mdir "$build/$name" -o "$name" --top-module "$name" "$@" > "$build/$name.build.log" 2>&1; then
     misses+=("$name does not build, see $build/$name.build.log")
     return
@@ -83,7 +83,7 @@ simulate tb_top "${top_rtl[@]}" "$stub" "${models[@]}" tests/top_dev/tb_top.sv
 # Datapath test with the real slice, once the slice elaborates with one lane
 echo "tb_real"
 if ! yosys -q -l "$build/slice_elaborate.log" \
-    -p "read_slang -j 4 --ast-compilation-only --top vfe_slice ${slice_rtl[*]} ${models[*]}" > /dev/null 2>&1; then
+    -p "read_slang -j ${NUM_THREADS:-4} --ast-compilation-only --top vfe_slice ${slice_rtl[*]} ${models[*]}" > /dev/null 2>&1; then
   grep -m 3 "error:" "$build/slice_elaborate.log"
   misses+=("the real slice does not elaborate, so tb_real did not run")
 elif ! python3 tests/top_dev/gen_tiles.py "$build/cases" > "$build/gen_tiles.log" 2>&1; then
