@@ -44,8 +44,11 @@ static Handover handover(const Vvfe_slice___024root *root) {
           root->vfe_slice__DOT__pixel_parity, root->vfe_slice__DOT__pixel_tag};
 }
 
-// The top takes every result within this many cycles of its res_valid
-static const int READY_WAIT = 16;
+// The top takes every result within this many cycles of its res_valid. Stalls this long fill the
+// spare entry, so a result waiting behind a full buffer is taken once its bytes are in.
+static const int READY_WAIT = 80;
+// A result crosses the port in this many one-byte beats, and the top takes it only after the last
+static const int RESULT_BEATS = 8;
 // The lane's hand-over stays stable for this many cycles after pixel_ready
 static const int HOLD_CYCLES = 16;
 
@@ -129,7 +132,9 @@ int main(int argc, char **argv) {
   size_t checked = 0;
   size_t dropped = 0;
   int errors = 0;
-  int waiting = 0;
+  int offer = 0;
+  uint64_t assembled = 0;
+  uint32_t offer_tag = 0;
   int stall = 0;
   int outstanding = 0;
   int most_outstanding = 0;
@@ -195,15 +200,16 @@ int main(int argc, char **argv) {
     top.lane_start = start;
     top.lane_tag = tag;
 
-    // Random back-pressure, but never longer than the top allows
-    bool ready = std::uniform_int_distribution<int>(0, 99)(rng) < 30;
+    // Random back-pressure once all bytes are in, but never longer than the top allows
+    bool ready = std::uniform_int_distribution<int>(0, 99)(rng) < 30 && offer >= RESULT_BEATS;
     if (stall > 0) {
       ready = false;
       --stall;
     } else if (std::uniform_int_distribution<int>(0, 199)(rng) == 0) {
       stall = READY_WAIT;
     }
-    if (top.res_valid && waiting >= READY_WAIT - 1) ready = true;
+    if (top.res_valid && offer >= READY_WAIT - 1) ready = true;
+    if (top.res_valid && outstanding == 2 && offer >= RESULT_BEATS) ready = true;
     top.res_ready = ready;
 
     // Settle the inputs while the clock is low, so that clock gate latches see them before the edge
@@ -243,10 +249,25 @@ int main(int argc, char **argv) {
     most_outstanding = std::max(most_outstanding, outstanding);
     if (outstanding > 2) fail(cycle, "result buffer overflow");
 
+    // Byte k mod 8 in the k-th cycle of an offer, the first eight assembled and the rest compared
+    if (top.res_valid) {
+      int shift = 8 * (offer % RESULT_BEATS);
+      if (offer < RESULT_BEATS) {
+        assembled = (offer == 0 ? 0 : assembled) | (uint64_t(top.res_data) << shift);
+      } else if (top.res_data != ((assembled >> shift) & 0xff)) {
+        fail(cycle, "result byte not repeated in its place");
+      }
+      if (offer == 0) {
+        offer_tag = top.res_tag;
+      } else if (top.res_tag != offer_tag) {
+        fail(cycle, "res_tag changed during an offer");
+      }
+    }
+
     if (take) {
       if (pending.empty()) {
         char text[64];
-        std::snprintf(text, sizeof text, "unexpected result %016lx", (unsigned long)top.res_data);
+        std::snprintf(text, sizeof text, "unexpected result %016lx", (unsigned long)assembled);
         fail(cycle, text);
       } else {
         const Pixel *p = pending.front();
@@ -254,17 +275,17 @@ int main(int argc, char **argv) {
         uint64_t latency = cycle - p->start;
         result_latency_min = std::min(result_latency_min, latency);
         result_latency_max = std::max(result_latency_max, latency);
-        if (top.res_data != p->expected || top.res_tag != p->tag) {
+        if (assembled != p->expected || top.res_tag != p->tag) {
           if (errors < 20) {
             std::printf("FAIL pixel tag %02x: got %016lx tag %02x, expected %016lx\n", p->tag,
-                        (unsigned long)top.res_data, top.res_tag, (unsigned long)p->expected);
+                        (unsigned long)assembled, top.res_tag, (unsigned long)p->expected);
           }
           ++errors;
         }
         ++checked;
       }
     }
-    waiting = top.res_valid && !take ? waiting + 1 : 0;
+    offer = top.res_valid && !take ? offer + 1 : 0;
 
     top.clk_core = 1;
     top.eval();
