@@ -28,7 +28,7 @@ spread_pins [bus lane_data 24] north 10 [expr {$half - 20}] Metal4
 spread_pins {clk_core rst_core_n} north [expr {$half - 10}] [expr {$half + 10}] Metal4
 spread_pins $lane_control north [expr {$half + 20}] [expr {$die_width - 10}] Metal4
 
-set result_pins [concat [bus res_data 63] [bus res_tag 7] res_valid res_ready]
+set result_pins [concat [bus res_data 7] [bus res_tag 7] res_valid res_ready]
 set test_pins [concat scan_en test_mode [bus scan_in 1] [bus scan_out 1]]
 set config_pins [concat [bus cfg_geom 127] [bus cfg_coh_min 9] cfg_alias_en]
 set split [expr {$die_width * 0.36}]
