@@ -240,18 +240,25 @@ wins.
 Collector, reorder buffers and vector output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A two-entry result buffer in each slice holds results until the collector takes them. The collector
-gives each slice a turn one cycle in four, from a free-running turn register, and writes both
-reorder buffers at
-address ``{tile[1:0], pixel}`` (buffer 0 holds bits 31:0 of the result, buffer 1 bits 63:32). A
-256-bit present map marks written entries. The output sequencer reads pixel after pixel in order,
-when present, into a small skid buffer in front of the vector output register, and clears the mark.
+A two-entry result buffer in each slice holds results until the collector takes them. A slice
+hands a result over a byte at a time (see Result buffer), and the collector keeps one assembly
+register for each slice that shifts in the eight bytes of an offer. Once a slice's register is full,
+the collector takes the result in that slice's turn, one cycle in four, from a free-running turn
+register, and writes both reorder buffers at address ``{tile[1:0], pixel}`` (buffer 0 holds bits
+31:0 of the result, buffer 1 bits 63:32). The reorder buffers therefore take at most one result a
+cycle. A 256-bit present map marks written entries. The output sequencer reads pixel after pixel in
+order, when present, into a small skid buffer in front of the vector output register, and clears the
+mark.
 ``vec_ready`` drives the load enable of the vector output register. At most four tiles are in the
 reorder buffers. The scheduler opens a tile only when one of the four places is free, so the
-collector never waits for space. The turn and ``res_ready`` come from flops alone, so a slice's
-``res_valid`` never steers the 64-bit select, which is what missed setup by 0.37 ns in the first
-routed top with a round-robin grant. All four slices finish a pixel in the same cycle, once every 64
-cycles, so a result waits at most three cycles and a slice's buffer never holds more than one.
+collector never waits for space. The turn, ``res_ready`` and the assembly flags come from flops
+alone, so a slice's ``res_valid`` never steers the 64-bit select, which is what missed setup by
+0.37 ns in the first routed top with a round-robin grant. All four slices finish a pixel in the same
+cycle, once every 64 cycles, so a result is offered for at most eleven cycles (eight bytes and three
+cycles for the turn) and a slice's buffer never holds more than one.
+
+The assembly registers cost the top 272 flops (64 data bits, a three-bit beat count and a full flag
+for each slice), and in return 56 result wires of each slice no longer cross the south strip.
 
 Solver arithmetic
 -----------------
@@ -578,16 +585,29 @@ against the tie margin. The accumulator is busy in 44 of 64 slots.
 
 From ``lane_start`` at the slice port, the lane pulses ``pixel_ready`` at cycle 130 and the solver
 pushes its result 105 cycles later, so ``res_valid`` rises at cycle 236 when the result buffer is
-empty. The collector gives each slice a turn one cycle in four, so the result waits at most 3 more
-cycles.
+empty. The eighth byte is on ``res_data`` at cycle 243, and the collector takes the result in the
+slice's turn, at one of cycles 244 to 247. The byte port thus costs every pixel eight cycles of
+latency and costs no throughput.
 
 Result buffer
 ~~~~~~~~~~~~~
 
-The head register drives ``res_data``, ``res_tag`` and ``res_valid`` directly, and a result moves on
-when ``res_valid`` and ``res_ready`` are both high. A second register holds one more result while
-the head waits. Results leave in the order of their ``lane_start``. The slice relies on the top
-never having more than two results outstanding, and an assertion flags a push into a full buffer.
+The head register drives ``res_data`` (its low byte), ``res_tag`` and ``res_valid`` directly, and a
+result moves on when ``res_valid`` and ``res_ready`` are both high. While the head is offered it
+rotates right by one byte every cycle, so the port shows bytes 0 to 7 in turn and then repeats them.
+The top counts the cycles of the offer and asserts ``res_ready`` only once it has all eight bytes,
+so the slice keeps no beat count and the head is its own shift register. A second register holds
+one more result while the head waits. Results leave in the order of their ``lane_start``. The
+document Ortler-VFE interface gives the port's rules, section Slice result port.
+
+The slice relies on the top never having more than two results outstanding, and an assertion flags a
+push into a full buffer. A second assertion flags a take before the eighth byte, and the collector
+checks in simulation that an offer keeps its tag and that its bytes repeat as it assembled them.
+
+We kept eight beats of 8 bits rather than four of 16. Both need the same 64 assembly flops in the
+top and none in the slice. The four-beat port would save four cycles of latency, which no bound
+needs, since the update drain of 1,276 cycles stays within its 11.3 us. The byte port has 18 wires a
+slice against 26.
 
 Accuracy
 ~~~~~~~~
@@ -748,11 +768,14 @@ pin access and straps. Fill pins are on the north edge, vector, AHB and scan pin
 the west edge at the crossbar strip.
 
 The south strip is sized by its wires rather than its cells. The configuration bus to all four slices
-(139 wires) and the four result buses (73 wires each) run east-west in it to the collector. The nets'
-bounding boxes put about 400 wires across its middle, and over the order RAMs only Metal5 is free
-for them, which left about 420 tracks at 45.36 um, the height its cells need. At 120.96 um the global
-route still overflowed below the slices' pins, and at 166.32 um with Metal3 derated to 0.35 the global
-placement routes with an overflow of 18 after 30 rounds, so the strip is 166.32 um tall.
+(139 wires) and the four result buses run east-west in it to the collector. With the 64-bit result
+port (74 wires a slice), the nets' bounding boxes put about 400 wires across its middle, and over the
+order RAMs only Metal5 is free for them, which left about 420 tracks at 45.36 um, the height its
+cells need. At 120.96 um the global route still overflowed below the slices' pins, and at 166.32 um
+with Metal3 derated to 0.35 the global placement routes with an overflow of 18 after 30 rounds, so
+the strip is 166.32 um tall. The byte-wide port has 18 wires a slice, so 211 wires of these buses
+run along the strip rather than 435. The height has not yet been derived again from a top built with
+the byte-wide port.
 
 The floorplan script (``flow/vfe_top/floorplan.tcl``) finds the banks by their master and their
 ``gen_row[a].gen_col[g]`` names, the slices and order RAMs by master and index, and sizes every
