@@ -8,7 +8,7 @@ test-solver:
 	NUM_THREADS=$(NUM_THREADS) tests/solver/run.sh $(BUILD)/solver_unit
 
 test-top-dev:
-	tests/top_dev/run.sh $(BUILD)/top_dev
+	NUM_THREADS=$(NUM_THREADS) tests/top_dev/run.sh $(BUILD)/top_dev
 
 test-units: test-slice test-solver test-top-dev
 
