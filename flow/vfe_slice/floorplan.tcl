@@ -4,12 +4,10 @@ set site_width 0.48
 set row_height 3.78
 
 # Die
-# The outline is frozen with the one-lane RTL of c6e376f. Its scan netlist placed 356,277 um2 of cells, repair
-# buffers included, in a trial core of 803.52 x 801.36 um. At 58% that asks for 614,271 um2, so the core is
-# 1,633 sites by 207 rows, 783.84 x 782.46 um (613,324 um2). The top is built around this outline, so it no
-# longer follows the netlist.
-set core_width 783.84
-set core_height 782.46
+# The area-recovery RTL placed 339,349 um2 of cells, repair buffers included, in the outline of release 1.1.
+# At 58% that asks for 585,084 um2, so the core is 1,593 sites by 203 rows, 764.64 x 767.34 um (586,743 um2).
+set core_width 764.64
+set core_height 767.34
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
