@@ -15,7 +15,7 @@ module vfe_slice
   input  logic [GEOM_BITS-1:0]                      cfg_geom,
   input  logic [COH_MIN_BITS-1:0]                   cfg_coh_min,
   input  logic                                      cfg_alias_en,
-  output logic [RESULT_BEAT_BITS-1:0]               res_data,
+  output logic [RESULT_BITS-1:0]                    res_data,
   output logic [TAG_BITS-1:0]                       res_tag,
   output logic                                      res_valid,
   input  logic                                      res_ready,
@@ -82,9 +82,6 @@ module vfe_slice
   logic [1:0]                      buffer_count;
   logic                            buffer_head;
   logic                            pop;
-  logic [RESULT_BITS-1:0]          head_data;
-  logic [2:0]                      beat;
-  int                              offer_cycles;
 
   assign pop = res_valid & res_ready;
 
@@ -92,11 +89,8 @@ module vfe_slice
     if (!rst_core_n) begin
       buffer_count <= '0;
       buffer_head <= 1'b0;
-      beat <= '0;
-      offer_cycles <= 0;
     end else begin
       assert (!(push && buffer_count == 2'd2 && !pop)) else $error("slice stub: push into a full buffer");
-      assert (!pop || offer_cycles >= RESULT_BEATS) else $error("slice stub: result taken before its last byte");
       if (pop) begin
         buffer_head <= ~buffer_head;
       end
@@ -104,15 +98,11 @@ module vfe_slice
         buffer[buffer_head ^ (buffer_count - 2'(pop) != 0)] <= finished;
       end
       buffer_count <= buffer_count - 2'(pop) + 2'(push);
-      beat <= res_valid && !pop ? beat + 3'd1 : 3'd0;
-      offer_cycles <= res_valid && !pop ? offer_cycles + 1 : 0;
     end
   end
 
-  // Byte k mod 8 of the head in the k-th cycle of its offer, as the slice's rotating head gives it
   assign res_valid = buffer_count != 0;
-  assign {head_data, res_tag} = buffer[buffer_head];
-  assign res_data = head_data[beat*RESULT_BEAT_BITS +: RESULT_BEAT_BITS];
+  assign {res_data, res_tag} = buffer[buffer_head];
   assign scan_out = '0;
 
 endmodule
