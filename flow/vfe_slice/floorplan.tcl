@@ -4,10 +4,11 @@ set site_width 0.48
 set row_height 3.78
 
 # Die
-# The area-recovery RTL placed 339,349 um2 of cells, repair buffers included, in the outline of release 1.1.
-# At 58% that asks for 585,084 um2, so the core is 1,593 sites by 203 rows, 764.64 x 767.34 um (586,743 um2).
-set core_width 764.64
-set core_height 767.34
+# The area-recovery RTL with shared tie cells placed 325,570 um2 of cells, repair buffers included, in a trial
+# core of 764.64 x 767.34 um. At 58% that asks for 561,328 um2, so the core is 1,561 sites by 199 rows,
+# 749.28 x 752.22 um (563,623 um2).
+set core_width 749.28
+set core_height 752.22
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
