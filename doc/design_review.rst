@@ -318,7 +318,8 @@ edge is s and the height cut from the south strip h, both in um.
      - high
      - The cut is bounded by the slice, h at most 1,257.5 - 1.5 s, so that the die stays at 1.6:1
        or less (``scripts/outline_study.py``).
-     - aspect ratio of the placed top in ``make check-top``
+     - aspect ratio of the placed top in ``make check-top``; not reached, because the attempt stopped
+       at the first gate (run 36)
    * - A2
      - A gate at 7.15 mm2 would let outlines through that still end SIGNOFF OPEN, while a rebuild
        puts the release's margins at risk (crossing +0.048 ns, top +0.078 ns, slice hold +0.018 ns).
@@ -327,8 +328,8 @@ edge is s and the height cut from the south strip h, both in um.
        h = 36, with setup within 5% of the period. The top must then reach 6,500,000 um2 at 1.6:1 or
        less at placement and global route, with no overflow. Closure starts only after both, and
        otherwise release 1.1 stands.
-     - gate 1: placed slice area, edge and setup; gate 2: the top's die area, aspect, overflow and
-       setup at global route
+     - gate 1: placed slice area, edge and setup, missed at 325,509 um2 and 775 um (run 36); gate 2
+       was not run
    * - A3
      - The mapping lever counted the whole difference between delay and area mapping, about a tenth
        of the slice, but most of the extra cells sit in the cones that need the delay mapping. Flop
@@ -336,7 +337,7 @@ edge is s and the height cut from the south strip h, both in um.
      - medium
      - The mapping lever is put at 3 to 5% and measured by placing a slice so mapped. Flop sharing
        is counted net of its select logic, and configuration copies go in the top's rows.
-     - placed area of each slice variant (``scripts/area_by_unit.tcl``)
+     - placed area of each slice variant with ``make area-slice``; area mapping gave 0.8% (run 36)
    * - A4
      - Opening the slice's TopMetal1 between its straps lets the top route where a filled slice
        would hold TopMetal1 fill, and a free TopMetal1 track draws the top's trunks off Metal4 and
@@ -344,4 +345,5 @@ edge is s and the height cut from the south strip h, both in um.
      - medium
      - The block draws no metal fill and its limits name no density deck, so the chip's fill goes
        round the top's wires. The trunks' global route keeps Metal5 as their highest layer.
-     - DRC of both levels at sign-off; ``make check-trunks-top`` on the routed top
+     - DRC of both levels at sign-off and ``make check-trunks-top`` on the routed top; not reached,
+       because the attempt stopped at the first gate (run 36)

@@ -380,8 +380,8 @@ sign-off is SIGNOFF OPEN, and the following are open:
      - figure
      - source
    * - die area
-     - 7.53 mm2 against 6.5 mm2
-     - run 25, run 33
+     - 7.53 mm2 against 6.5 mm2, also after a smaller slice was tried
+     - run 25, run 33, run 36
    * - own-logic utilization
      - 19.3% of the free rows against 50%
      - run 24

@@ -58,3 +58,7 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 33_release_build,2026-12-22,acbff57,vfe_top,signoff,0.078,0.000,0.033,0,0,415472,release 1.1; SIGNOFF OPEN (30 pass; only the die-area goal open); trunk check 0 faults on 269; flat setup +0.048 ns and hold +0.033 ns fast; drop of both levels 3.14 mV; 78 min at 8 threads
 34_rebuild_and_make_reruns,2026-12-22,e2f610b,vfe_slice,signoff,0.639,0.000,0.018,0,0,396900,make signoff from an empty build folder on signoff 1.6d; identical to run 33; SIGNOFF PASS (29) and with --release (30); trunk check 0 faults on 361
 34_rebuild_and_make_reruns,2026-12-22,e2f610b,vfe_top,signoff,0.078,0.000,0.033,0,0,415470,SIGNOFF OPEN (30 pass; only the die-area goal open); identical to run 33; trunk check 0 faults on 269; the slice's final stage ran again in eight later makes (cause fixed in c5c4549); 62 min at 8 threads
+35_release_rebuild_and_measurements,2026-12-22,781138f,vfe_slice,signoff,0.639,0.000,0.018,0,0,396900,make signoff from an empty build folder on a new machine with the bench locked; identical to runs 33 and 34; SIGNOFF PASS (29) and with --release (30); placed area by unit: 356247 um2 of which flops 176097 and repair 33886 (2583 tie cells 18746)
+35_release_rebuild_and_measurements,2026-12-22,781138f,vfe_top,signoff,0.078,0.000,0.033,0,0,415470,SIGNOFF OPEN (30 pass; only the die-area goal open); identical to runs 33 and 34; no stage ran twice; 76 min at 8 threads (slice layout 701 s top layout 1897 s top sign-off 1798 s); south strip busiest cut 449 nets (results 2 configuration 136 others 311); LOCK PASS
+36_area_recovery_gate_1,2026-12-22,a58e7e0,vfe_slice,3_place,0.353,0.000,,,,339331,flop sharing (2507 flops) and byte-wide result port; own outline 784.80 x 790.02 um at 57.8%; gate 1 (at most 310000 um2 and 752 um) missed
+36_area_recovery_gate_1,2026-12-22,5b04c7a,vfe_slice,3_place,0.209,0.000,,,,325509,with shared tie cells (1896 of 2361 removed); own outline 769.44 x 774.90 um at 57.8%; gate 1 missed by 15509 um2 and 23 um; main returned to the release 1.1 design (93b321f); top not rebuilt

@@ -14,16 +14,22 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
-Release 1.1 is commit **acbff57**, built in run 33 (see Releases below). All figures below come from a clean rebuild at
-e2f610b, `make signoff NUM_THREADS=8` from a fresh clone with an empty `build/` (run 34), unless a row
-names another run. Run 34 gave exactly the figures of run 33, the release build at acbff57; the commits
-between them change only documents and the Makefile's stamps. The block has one lane per slice, the
-fallback that the requirements accept, at one vector every 16 cycles, and its RTL is frozen at
-**c6e376f**.
+Release 1.1 is commit **acbff57**, built in run 33 (see Releases below), and main holds its design.
+All figures below come from a clean rebuild at e2f610b, `make signoff NUM_THREADS=8` from a fresh
+clone with an empty `build/` (run 34), unless a row names another run. Runs 34 and 35 (781138f, on a
+new machine) gave exactly the figures of run 33; the commits between them change only documents, the
+Makefile's stamps and the unit tests' thread count. The block has one lane per slice, the fallback that
+the requirements accept, at one vector every 16 cycles, and its RTL is frozen at **c6e376f**.
+
+An attempt to bring the top to its die-area goal with a smaller slice stopped at its first gate (run
+36). Flop sharing, a byte-wide result port and shared tie cells brought the placed slice from 356,247
+to 325,509 um2 and its edge from 804 to 775 um, against at most 310,000 um2 and 752 um. Its files are
+kept at 5b04c7a, and main stayed on the release 1.1 design.
 
 * The slice is **signed off**: SIGNOFF PASS in the normal run and with the release bars.
 * The top is **not signed off**. Its sign-off is SIGNOFF OPEN: 30 checks pass, and the only open item
-  is the die-area goal, 7.53 mm2 against 6.5 mm2, which three arrangements did not reach (run 25).
+  is the die-area goal, 7.53 mm2 against 6.5 mm2, which three arrangements (run 25) and a smaller
+  slice (run 36) did not reach.
   Setup, hold, electrical and clock checks, DRC, LVS, drop and levels all pass.
 * Exit criterion 2 holds on this build: the trunk check finds every clock trunk of both routed
   databases on Metal4 and Metal5 at double width and spacing, with 0 faults on 361 slice trunks and
@@ -83,14 +89,16 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 
 Closed: the slice, signed off with every check passing; the clock trunks of both levels; the top's
 timing, electrical and clock checks, DRC, LVS, grid drop and levels; flat timing; the drop of both
-levels together; the specification, model, bench and review tables (C1 to C5, D1 to D7); the top's
-outline study (run 25); the routed-database ECO stage; the hand-off views with their own checks; the
+levels together; the specification, model, bench and review tables (C1 to C5, D1 to D7, A1 to A4); the top's
+outline study (run 25); the area measurements of run 35 and the slice's area-recovery attempt up to
+its first gate (run 36); the routed-database ECO stage; the hand-off views with their own checks; the
 release build; and CI.
 
 Open, each with a row in `signoff/pending`:
 
 * The top's outline is 7.53 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
-  top, and the quad arrangement nearest the goal did not route (run 25).
+  top, the quad arrangement nearest the goal did not route (run 25), and the slice did not shrink
+  enough to close the gap (run 36).
 * The top's own logic fills 19.3% of its free rows against 50%, for the same reason.
 
 Open without a row:
@@ -100,8 +108,9 @@ Open without a row:
   never fills, and `power_done` without reset; in the top, `lane_start` never issued (the lane's own
   count wraps every 64 samples) and a clock-gate enable without reset. Each changes no port value in
   the bench's runs.
-* The release script has not been run again since the final stage's database became its one make
-  target (c5c4549), so its time without the reruns of run 34 is not yet measured.
+* The area-recovery levers that run 36 estimated and did not build: area mapping, the slice's spare
+  result entry and a leaner scan-enable tree, together about 14,000 um2. The shared tie cells
+  (5b04c7a) would also take about 47,000 um2 of tie cells out of the top, and are not in release 1.1.
 
 ## Releases
 
@@ -111,7 +120,7 @@ A release is named by its commit, and its figures come from a clean build of tha
 | release | commit | build run | slice | top |
 |---|---|---|---|---|
 | 1.0 | 2c740af | run 30 | SIGNOFF PASS | FAIL, 28 checks pass (SRAM pin capacitance, port skew, typical clock slew, die-area goal) |
-| 1.1 | acbff57 | run 33, repeated at e2f610b by run 34 | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open |
+| 1.1 | acbff57 | run 33, repeated at e2f610b by run 34 and at 781138f by run 35 | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open |
 
 ## Documents
 
@@ -144,9 +153,9 @@ on planted faults. It ends with a line `N passed, N failed`.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, in full
 and with `--release`, then the project's own checks and their planted faults, writes the hand-off
 views and ends with `signoff lock` (`scripts/signoff.sh`). It ends with `N passed, N failed`. Its time
-is a figure of the run and the machine, not of the block: run 34 took 62 minutes at eight threads, and
-a rebuild at 781138f on another machine of 15 cores took 142 minutes at eight threads, 60 of them in
-the top's layout and 54 in its sign-off.
+is a figure of the run and the machine, not of the block. At eight threads run 34 took 62 minutes,
+run 35 took 76 minutes on another machine (top layout 32, top sign-off 30), and a rebuild at 781138f on
+a third machine of 15 cores took 142 minutes (top layout 60, top sign-off 54).
 
 Other targets:
 
