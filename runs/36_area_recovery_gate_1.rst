@@ -115,16 +115,16 @@ and products are busy every cycle, and the rotator is busy 64 of 64 cycles (revi
 solver already forms all 58 products of a pixel in one multiplier. After sharing, the flops left hold
 values that the schedule needs at the same time, or can go only by lengthening a cone that must close
 in one cycle at the aged slow corner. Area mapping buys under 1%, since placement repair upsizes the
-cones it slows, and it leaves setup at -0.419 ns. After the tie cells, repair buffers are 17,631 um2,
-and the scan enable's fanout-8 tree is the largest of them (1,059 buffers, 7,738 um2 before the tie
-change).
+cones it slows, and it leaves setup at -0.419 ns. After the tie cells, repair cells are 17,631 um2,
+12,699 um2 of them fanout buffers. The scan enable's tree is already near the fanout-8 minimum of
+about 360 buffers: 458 buffers, 3,324 um2 (503 and 3,651 um2 in release 1.1).
 
-Three small levers are left, estimated from these figures and not built: area mapping (about
-3,000 um2), the slice's spare result entry, which the byte-wide port leaves unused in the top (73 flops
-and their select, about 5,900 um2), and a leaner scan-enable tree (at most about 5,000 um2). Together
-they would bring the slice near 312,000 um2 and a 754 um edge, still short of the first pair, with
-setup below the placement margin. The first pair's 128 um cut of the south strip would also need more
-than the plan's two wire levers, as the next section shows.
+Small levers are left, estimated from these figures and not built: area mapping (about 3,000 um2),
+the slice's spare result entry, which the byte-wide port leaves unused in the top (73 flops and their
+select, about 5,900 um2), tie tiles larger than 40 um (about 1,200 um2) and the scan-enable tree (at
+most 700 um2). Together they would bring the slice near 315,000 um2 and a 758 um edge, still short of
+the first pair, with setup below the placement margin. The first pair's 128 um cut of the south strip
+would also need more than the plan's two wire levers, as the next section shows.
 
 The placed slice of 5b04c7a, flops in dark green and pins in red, is drawn by
 ``scripts/layout_picture.py`` in ``runs/36_slice_placed.png``.

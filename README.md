@@ -109,7 +109,7 @@ Open without a row:
   count wraps every 64 samples) and a clock-gate enable without reset. Each changes no port value in
   the bench's runs.
 * The area-recovery levers that run 36 estimated and did not build: area mapping, the slice's spare
-  result entry and a leaner scan-enable tree, together about 14,000 um2. The shared tie cells
+  result entry, larger tie tiles and the scan-enable tree, together about 11,000 um2. The shared tie cells
   (5b04c7a) would also take about 47,000 um2 of tie cells out of the top, and are not in release 1.1.
 
 ## Releases
