@@ -43,9 +43,9 @@ static Handover handover(const Vvfe_slice___024root *root) {
   return h;
 }
 
-// The top takes every result within this many cycles of its res_valid. Stalls this long fill the
-// spare entry, so a result waiting behind a full buffer is taken once its bytes are in.
-static const int READY_WAIT = 80;
+// Longest offer the slice allows. The solver's next push comes 64 cycles after res_valid rises, and
+// a take in that cycle is still legal, so stalls run to this limit and end with a forced take.
+static const int READY_WAIT = 64;
 // A result crosses the port in this many one-byte beats, and the top takes it only after the last
 static const int RESULT_BEATS = 8;
 // The lane's hand-over stays stable for this many cycles after pixel_ready, field by field
@@ -137,6 +137,8 @@ int main(int argc, char **argv) {
   int stall = 0;
   int outstanding = 0;
   int most_outstanding = 0;
+  int push_takes = 0;
+  int longest_push_take = 0;
   uint64_t latency_min = ~0ull, latency_max = 0;
   uint64_t result_latency_min = ~0ull, result_latency_max = 0;
   uint64_t last_pulse = 0;
@@ -208,7 +210,6 @@ int main(int argc, char **argv) {
       stall = READY_WAIT;
     }
     if (top.res_valid && offer >= READY_WAIT - 1) ready = true;
-    if (top.res_valid && outstanding == 2 && offer >= RESULT_BEATS) ready = true;
     top.res_ready = ready;
 
     // Settle the inputs while the clock is low, so that clock gate latches see them before the edge
@@ -251,7 +252,11 @@ int main(int argc, char **argv) {
     bool take = top.res_valid && top.res_ready;
     outstanding += int(push) - int(take);
     most_outstanding = std::max(most_outstanding, outstanding);
-    if (outstanding > 2) fail(cycle, "result buffer overflow");
+    if (outstanding > 1) fail(cycle, "result buffer overflow");
+    if (push && take) {
+      ++push_takes;
+      longest_push_take = std::max(longest_push_take, offer + 1);
+    }
 
     // Byte k mod 8 in the k-th cycle of an offer, the first eight assembled and the rest compared
     if (top.res_valid) {
@@ -297,13 +302,20 @@ int main(int argc, char **argv) {
     top.eval();
   }
 
+  // At least one take must come at the limit, in the cycle of the next push
+  if (longest_push_take != READY_WAIT) {
+    std::printf("FAIL: no take after the longest legal wait of %d cycles\n", READY_WAIT);
+    ++errors;
+  }
   if (checked + dropped != pixels.size()) {
     std::printf("FAIL: %zu of %zu results seen, %zu dropped by reset\n", checked, pixels.size(), dropped);
     ++errors;
   }
   std::printf("%s: %zu results checked, %zu dropped by reset, %d errors; lane_start to pixel_ready %lu to %lu "
-              "cycles, to res_valid taken %lu to %lu; at most %d results in the buffer\n",
+              "cycles, to res_valid taken %lu to %lu; at most %d results in the buffer; %d takes in the cycle "
+              "of a push, the longest after %d cycles\n",
               errors ? "FAIL" : "PASS", checked, dropped, errors, (unsigned long)latency_min, (unsigned long)latency_max,
-              (unsigned long)result_latency_min, (unsigned long)result_latency_max, most_outstanding);
+              (unsigned long)result_latency_min, (unsigned long)result_latency_max, most_outstanding, push_takes,
+              longest_push_take);
   return errors ? 1 : 0;
 }
