@@ -428,16 +428,24 @@ All four signals are on ``clk_core``, and the slice drives its three outputs str
      - the collector takes the result at this edge
 
 A result is offered from the cycle in which ``res_valid`` rises, or from the cycle after a transfer
-when the slice holds another result. We number the cycles of an offer from k = 0. In cycle k,
-``res_data`` carries byte k mod 8 of the result word, that is bits ``8(k mod 8) + 7`` to
-``8(k mod 8)``, so the word arrives least significant byte first and its bytes then repeat until the
-transfer. Once ``res_valid`` is 1, it stays 1 and ``res_tag`` stays stable until the transfer.
+when the next result arrived at the edge of that transfer. We number the cycles of an offer from
+k = 0. In cycle k, ``res_data`` carries byte k mod 8 of the result word, that is bits
+``8(k mod 8) + 7`` to ``8(k mod 8)``, so the word arrives least significant byte first and its
+bytes then repeat until the transfer. Once ``res_valid`` is 1, it stays 1 and ``res_tag`` stays
+stable until the transfer.
 
 The result is transferred at a ``clk_core`` edge where ``res_valid`` and ``res_ready`` are both 1. The
 collector drives ``res_ready`` from a register and raises it no earlier than cycle k = 8 of an offer,
 after it has captured all eight bytes. It takes every slice's result in that slice's turn, one cycle
-in four, so a transfer ends at one of cycles 8 to 11 of the offer. A slice holds at most two results,
-and the top never lets more than that be outstanding.
+in four, so a transfer ends at one of cycles 8 to 11 of the offer.
+
+A slice holds one result. Its solver delivers results on a fixed cycle of the 64-cycle pixel grid
+and cannot wait, so the next result can arrive at the edge that ends cycle k = 63 of an offer. The
+top must therefore take every result by the end of cycle k = 63, with ``res_ready`` at 1 in one of
+cycles 8 to 63. A transfer at the end of cycle 63 is legal, and the next result then starts its
+offer in the following cycle. A result still offered when the next one arrives is overwritten, and
+the slice flags this in simulation. The collector's longest offer of 11 cycles leaves 53 cycles of
+the bound unused.
 
 For example, a result ``0x8123456789ABCDEF`` with tag ``0x25`` is offered from cycle 236 after its
 ``lane_start``, and the slice's turn comes at cycle 245:
@@ -491,5 +499,5 @@ For example, a result ``0x8123456789ABCDEF`` with tag ``0x25`` is offered from c
      - 1
 
 ``res_valid`` is 1 and ``res_tag`` is ``0x25`` in all ten cycles. The result is transferred at the end
-of cycle 245, and ``res_valid`` falls in cycle 246 unless a second result is waiting, in which case
-its byte 0 is on ``res_data`` in that cycle.
+of cycle 245, and ``res_valid`` falls in cycle 246. The slice's next result, if its pixel follows on
+the grid, is offered from cycle 300.

@@ -24,7 +24,7 @@ Levels
      - contents
    * - slice
      - ``vfe_slice``
-     - one correlator lane, an angle unit, a solver and a two-entry result buffer; placed four times
+     - one correlator lane, an angle unit, a solver and a one-entry result buffer; placed four times
    * - top
      - ``vfe_top``
      - 16 banks, 2 reorder buffers, the four slices, fill writer, bank channels C1 and C2,
@@ -240,7 +240,7 @@ wins.
 Collector, reorder buffers and vector output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A two-entry result buffer in each slice holds results until the collector takes them. A slice
+A one-entry result buffer in each slice holds a result until the collector takes it. A slice
 hands a result over a byte at a time (see Result buffer), and the collector keeps one assembly
 register for each slice that shifts in the eight bytes of an offer. Once a slice's register is full,
 the collector takes the result in that slice's turn, one cycle in four, from a free-running turn
@@ -255,7 +255,7 @@ collector never waits for space. The turn, ``res_ready`` and the assembly flags 
 alone, so a slice's ``res_valid`` never steers the 64-bit select, which is what missed setup by
 0.37 ns in the first routed top with a round-robin grant. All four slices finish a pixel in the same
 cycle, once every 64 cycles, so a result is offered for at most eleven cycles (eight bytes and three
-cycles for the turn) and a slice's buffer never holds more than one.
+cycles for the turn), well within the 64 cycles that the slice allows.
 
 The assembly registers cost the top 272 flops (64 data bits, a three-bit beat count and a full flag
 for each slice), and in return 56 result wires of each slice no longer cross the south strip.
@@ -267,7 +267,7 @@ A slice contains one correlator lane, one angle unit and one solver. The lane ac
 sums of one angle at a time and hands 2 R1 and R0 of that angle to the angle unit, which returns the
 phase and the coherence of the angle into the lane's pixel register. When all four angles of a pixel
 are done, the solver fits the velocities by weighted least squares, searches the alias hypotheses
-and writes the result word into a two-entry result buffer. Every operation below is exact integer
+and writes the result word into the result buffer. Every operation below is exact integer
 arithmetic. The reference model carries out the same operations in the same
 order, and the RTL must agree with it bit for bit.
 
@@ -655,13 +655,18 @@ The head register drives ``res_data`` (its low byte), ``res_tag`` and ``res_vali
 result moves on when ``res_valid`` and ``res_ready`` are both high. While the head is offered it
 rotates right by one byte every cycle, so the port shows bytes 0 to 7 in turn and then repeats them.
 The top counts the cycles of the offer and asserts ``res_ready`` only once it has all eight bytes,
-so the slice keeps no beat count and the head is its own shift register. A second register holds
-one more result while the head waits. Results leave in the order of their ``lane_start``. The
-document Ortler-VFE interface gives the port's rules, section Slice result port.
+so the slice keeps no beat count and the head is its own shift register. A push loads the head
+whether or not the top takes the result at the same edge, so a take in the cycle of the next push
+hands over without a gap. Results leave in the order of their ``lane_start``. The document
+Ortler-VFE interface gives the port's rules, section Slice result port.
 
-The slice relies on the top never having more than two results outstanding, and an assertion flags a
-push into a full buffer. A second assertion flags a take before the eighth byte, and the collector
-checks in simulation that an offer keeps its tag and that its bytes repeat as it assembled them.
+The head is the only entry. The solver pushes at t = 104, which is slot 40 of the 64-cycle grid, and
+it cannot stall, so pushes are a whole number of grid periods apart and at least 64 cycles. A result
+whose ``res_valid`` rose in the cycle after one push must therefore leave by the edge of the next,
+at the end of cycle 63 of its offer. The collector takes it by cycle 11, so one entry is enough.
+An assertion flags a push onto a result that is not taken at that edge. A second assertion flags a
+take before the eighth byte, and the collector checks in simulation that an offer keeps its tag and
+that its bytes repeat as it assembled them.
 
 We kept eight beats of 8 bits rather than four of 16. Both need the same 64 assembly flops in the
 top and none in the slice. The four-beat port would save four cycles of latency, which no bound
@@ -1040,6 +1045,12 @@ Slice
    solver reading most pixel fields in the lane, slot-decoded gate enables, seven mantissa registers)
    brings the slice to 2,507 flops and 74 clock gates. It then places at 338,787 um2 in the same
    outline, with the worst setup slack at placement at +0.316 ns against +0.299 ns before.
+
+   With shared tie cells the slice places at 325,509 um2 (+0.209 ns) in an outline of 769.44 x
+   774.90 um. A result buffer of one entry (see Result buffer) then removes 73 flops and a clock
+   gate, leaving 2,434 flops and 73 clock gates. The buffer's placed area falls from 12,560 um2 to
+   6,658 um2, and the slice places at 318,560 um2 with a worst setup slack of +0.335 ns. That fills
+   56.5% of the same outline, still within two points of 58%.
 
 Top outline
    The slice row is 4 x 804.00 um of slices plus three channels of 39.84 um, 3,335.5 um, wider than
