@@ -5,7 +5,7 @@ load_stage 3_1_global_place.odb
 # Shared tie cells
 # The floorplan gives every tie load a tie cell of its own, one for each flop without reset (2,583 cells,
 # 18,746 um2 in the slice of release 1.1). Here each tie cell takes the loads of up to seven neighbours in
-# its 40 um tile, within the fanout limit of 8, and the emptied cells go.
+# its 80 um tile, within the fanout limit of 8, and the emptied cells go.
 proc share_ties {tile group} {
   set block [ord::get_db_block]
   set tile_dbu [ord::microns_to_dbu $tile]
@@ -49,7 +49,7 @@ proc share_ties {tile group} {
   }
   utl::info FLW 420 "Shared tie cells: $removed removed."
 }
-share_ties 40.0 8
+share_ties 80.0 8
 
 # Scan chains by location, before repair buffers the new scan nets
 source $::env(FLOW_DIR)/stages/scan.tcl

@@ -4,11 +4,12 @@ set site_width 0.48
 set row_height 3.78
 
 # Die
-# The area-recovery RTL with shared tie cells placed 325,570 um2 of cells, repair buffers included, in a trial
-# core of 764.64 x 767.34 um. At 58% that asks for 561,328 um2, so the core is 1,561 sites by 199 rows,
-# 749.28 x 752.22 um (563,623 um2).
-set core_width 749.28
-set core_height 752.22
+# The area-recovery RTL with a one-entry result buffer placed 318,560 um2 of cells, repair buffers included,
+# in a trial core of 749.28 x 752.22 um, and tie tiles of 80 um take about 700 um2 off that. At 58% the
+# remaining 317,800 um2 ask for 547,931 um2, so the core is 1,542 sites by 196 rows, 740.16 x 740.88 um
+# (548,370 um2).
+set core_width 740.16
+set core_height 740.88
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
