@@ -328,7 +328,7 @@ edge is s and the height cut from the south strip h, both in um.
        h = 36, with setup within 5% of the period. The top must then reach 6,500,000 um2 at 1.6:1 or
        less at placement and global route, with no overflow. Closure starts only after both, and
        otherwise release 1.1 stands.
-     - gate 1: placed slice area, edge and setup, missed at 325,509 um2 and 775 um (run 36); gate 2
+     - gate 1: placed slice area, edge and setup, missed at 317,883 um2 and 764 um (run 36); gate 2
        was not run
    * - A3
      - The mapping lever counted the whole difference between delay and area mapping, about a tenth

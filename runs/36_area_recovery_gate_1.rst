@@ -8,11 +8,11 @@ goal therefore needs the placed slice at 310,000 um2 or less (s = 752 um, with h
 290,000 um2 or less (s = 727 um, with h = 36 um), and the first gate asks for one of these pairs with
 placed setup within 5% of the period at the aged slow corner.
 
-We tried every slice lever of the plan on the release 1.1 RTL, and one of the flow's that the plan did
-not list, the tie cells. The attempt ends at 5b04c7a, and main returned to the release 1.1 design at
-93b321f. The slice reached 325,509 um2 in its own 58% outline of 769.44 x 774.90 um, with +0.209 ns of
-setup at placement, so the gate failed by 15,509 um2 (5% of the placed area) and 23 um of edge. The
-top was not rebuilt.
+We tried every slice lever of the plan on the release 1.1 RTL, then a one-entry result buffer and one
+lever of the flow that the plan did not list, the tie cells. The attempt ends at a32d7cc, and main
+returned to the release 1.1 design at 93b321f. The slice reached 317,883 um2 in its own 58% outline of
+760.32 x 763.56 um, with +0.335 ns of setup at placement, so the gate failed by 7,883 um2 (2.5% of the
+placed area) and 12 um of edge. The top was not rebuilt.
 
 Where the slice's area is
 -------------------------
@@ -76,8 +76,20 @@ Levers and what each gave
      - +0.341 ns
    * - the same, in its own outline
      - core 749.28 x 752.22 um at 58%
-     - **325,509 um2**, die 769.44 x 774.90 um
-     - **+0.209 ns**
+     - 325,509 um2, die 769.44 x 774.90 um
+     - +0.209 ns
+   * - one-entry result buffer
+     - 2,434 flops (-73), outline above
+     - 318,560 um2
+     - +0.335 ns
+   * - tie tiles of 80 um, in its own outline (a32d7cc)
+     - core 740.16 x 740.88 um at 58%
+     - **317,883 um2**, die 760.32 x 763.56 um
+     - **+0.335 ns**
+   * - the same, with area mapping
+     - outline above
+     - 315,272 um2 (-0.8%)
+     - +0.105 ns
 
 The six sharing changes, each with its synthesis area: the lane's held R0 and angle serve as the angle
 unit's hand-over (31 flops, 1,826 um2); the rotator adds the arctangent in its first stage (17 flops,
@@ -93,19 +105,24 @@ decoding the residual selects from the slot (59 um2 more).
 The byte-wide result port rotates the slice's head register by a byte a cycle while a result is
 offered, so the slice gains no flops, and the collector assembles each slice's result in 64 flops of
 the top. Each vector leaves 8 cycles later, and the locked bench passes with the same 16.000 cycles
-per vector. The slice's spare result entry stays, because the handshake still needs it.
+per vector. The solver pushes at t = 104 on its 64-cycle grid and cannot stall, so with the collector
+taking a result within 11 cycles the slice's spare entry is never filled. The one-entry buffer
+(7820ef7) states the bound instead: the top must take a result by cycle 63 of its offer, and an
+assertion fires on a push onto an untaken result. The slice unit test stalls ``res_ready`` up to that
+bound, and fails once with the bound set one cycle longer.
 
-At a58e7e0 the unit tests pass (96 slice results, 554 solver results), and sign-off's design and bench
-groups pass at both levels (16 of 16 and 15 of 15 items). Coverage and mutants of the top passed
-with the byte-wide port (99.31% lines, 98.61% branches, 96.67% of mutants), measured before the
-sharing changes were merged. Clock tree, routing and sign-off of the attempt were not run.
+At a32d7cc the unit tests pass (96 slice results, 554 solver results, the top with a stand-in and with
+the real slice), and sign-off's design and bench groups pass at both levels (16 of 16 and 15 of 15
+items). Coverage and mutants of the top passed with the byte-wide port (99.31% lines, 98.61%
+branches, 96.67% of mutants), measured before the sharing changes and the one-entry buffer were
+merged. Clock tree, routing and sign-off of the attempt were not run.
 
 The floorplan's ``repair_tie_fanout`` gives every tie load a cell of its own, and its ``-max_fanout``
 option is read but not used by this OpenROAD. Every flop without a reset ties its reset pin high, so
 the release 1.1 slice holds 2,583 tie cells (18,746 um2) and the top 6,542 (47,479 um2). The place
-stage now merges them after global placement: each tie cell in a 40 um tile takes the loads of up to
-seven others, within the fanout limit of 8, and 1,896 of the attempt's 2,361 tie cells go. The routed
-effect was not measured, because the slice was not routed.
+stage now merges them after global placement: each tie cell in an 80 um tile takes the loads of up to
+seven others, within the fanout limit of 8, and 2,016 of the attempt's 2,361 tie cells go (1,896 with
+40 um tiles). The routed effect was not measured, because the slice was not routed.
 
 What limits the slice
 ---------------------
@@ -119,14 +136,13 @@ cones it slows, and it leaves setup at -0.419 ns. After the tie cells, repair ce
 12,699 um2 of them fanout buffers. The scan enable's tree is already near the fanout-8 minimum of
 about 360 buffers: 458 buffers, 3,324 um2 (503 and 3,651 um2 in release 1.1).
 
-Small levers are left, estimated from these figures and not built: area mapping (about 3,000 um2),
-the slice's spare result entry, which the byte-wide port leaves unused in the top (73 flops and their
-select, about 5,900 um2), tie tiles larger than 40 um (about 1,200 um2) and the scan-enable tree (at
-most 700 um2). Together they would bring the slice near 315,000 um2 and a 758 um edge, still short of
-the first pair, with setup below the placement margin. The first pair's 128 um cut of the south strip
-would also need more than the plan's two wire levers, as the next section shows.
+Area mapping of the final RTL takes 2,611 um2 off and leaves +0.105 ns, below the 0.3 ns that the
+clock tree and global route are known to take, and the scan-enable tree could give at most 700 um2.
+With both, the slice would come near 314,600 um2 and a 758 um edge, still short of the first pair. The
+first pair's 128 um cut of the south strip would also need more than the plan's two wire levers, as
+the next section shows.
 
-The placed slice of 5b04c7a, flops in dark green and pins in red, is drawn by
+The placed slice of a32d7cc, flops in dark green and pins in red, is drawn by
 ``scripts/layout_picture.py`` in ``runs/36_slice_placed.png``.
 
 The top's wires
@@ -180,10 +196,10 @@ Outline arithmetic
      - 3,429.6 x 2,143.5 um
      - 7.35 mm2
      - 1.60:1
-   * - 775 (this attempt)
-     - 95 (95.0)
-     - 3,313.6 x 2,071.0 um
-     - 6.86 mm2
+   * - 763.56 (this attempt)
+     - 112.2 (112.2)
+     - 3,267.8 x 2,042.4 um
+     - 6.67 mm2
      - 1.60:1
    * - 752 (gate, first pair)
      - 128 (129.5)
@@ -196,8 +212,8 @@ Outline arithmetic
      - 6.50 mm2
      - 1.50:1
 
-The slice of this attempt (s = 775 um) would allow about 6.86 mm2 at 1.6:1 by the formula, still
-0.36 mm2 over the goal. That outline was not built.
+The slice of this attempt would allow about 6.67 mm2 at 1.6:1 by the formula, still 0.17 mm2 over
+the goal, and only with a 112 um cut of the south strip. That outline was not built.
 
 Not run
 -------

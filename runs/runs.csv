@@ -62,3 +62,4 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 35_release_rebuild_and_measurements,2026-12-22,781138f,vfe_top,signoff,0.078,0.000,0.033,0,0,415470,SIGNOFF OPEN (30 pass; only the die-area goal open); identical to runs 33 and 34; no stage ran twice; 76 min at 8 threads (slice layout 701 s top layout 1897 s top sign-off 1798 s); south strip busiest cut 449 nets (results 2 configuration 136 others 311); LOCK PASS
 36_area_recovery_gate_1,2026-12-22,a58e7e0,vfe_slice,3_place,0.353,0.000,,,,339331,flop sharing (2507 flops) and byte-wide result port; own outline 784.80 x 790.02 um at 57.8%; gate 1 (at most 310000 um2 and 752 um) missed
 36_area_recovery_gate_1,2026-12-22,5b04c7a,vfe_slice,3_place,0.209,0.000,,,,325509,with shared tie cells (1896 of 2361 removed); own outline 769.44 x 774.90 um at 57.8%; gate 1 missed by 15509 um2 and 23 um; main returned to the release 1.1 design (93b321f); top not rebuilt
+36_area_recovery_gate_1,2026-12-22,a32d7cc,vfe_slice,3_place,0.335,0.000,,,,317883,with a one-entry result buffer (2434 flops) and tie tiles of 80 um; own outline 760.32 x 763.56 um at 58.0%; gate 1 missed by 7883 um2 and 12 um; area mapping on top 315272 um2 at +0.105 ns

@@ -22,9 +22,9 @@ Makefile's stamps and the unit tests' thread count. The block has one lane per s
 the requirements accept, at one vector every 16 cycles, and its RTL is frozen at **c6e376f**.
 
 An attempt to bring the top to its die-area goal with a smaller slice stopped at its first gate (run
-36). Flop sharing, a byte-wide result port and shared tie cells brought the placed slice from 356,247
-to 325,509 um2 and its edge from 804 to 775 um, against at most 310,000 um2 and 752 um. Its files are
-kept at 5b04c7a, and main stayed on the release 1.1 design.
+36). Flop sharing, a byte-wide result port, a one-entry result buffer and shared tie cells brought the
+placed slice from 356,247 to 317,883 um2 and its edge from 805 to 764 um, against at most 310,000 um2
+and 752 um. Its files are kept at a32d7cc, and main stayed on the release 1.1 design.
 
 * The slice is **signed off**: SIGNOFF PASS in the normal run and with the release bars.
 * The top is **not signed off**. Its sign-off is SIGNOFF OPEN: 30 checks pass, and the only open item
@@ -108,9 +108,9 @@ Open without a row:
   never fills, and `power_done` without reset; in the top, `lane_start` never issued (the lane's own
   count wraps every 64 samples) and a clock-gate enable without reset. Each changes no port value in
   the bench's runs.
-* The area-recovery levers that run 36 estimated and did not build: area mapping, the slice's spare
-  result entry, larger tie tiles and the scan-enable tree, together about 11,000 um2. The shared tie cells
-  (5b04c7a) would also take about 47,000 um2 of tie cells out of the top, and are not in release 1.1.
+* The area-recovery attempt's changes are not in release 1.1 (run 36, a32d7cc). Area mapping would take
+  another 2,611 um2 off the slice with setup at +0.105 ns at placement, and was not adopted. The shared
+  tie cells would also take most of the top's 6,542 tie cells (47,479 um2) out of its rows.
 
 ## Releases
 
