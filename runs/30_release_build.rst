@@ -171,7 +171,7 @@ once more during the top's build although their stamp had not changed, and they 
 After the release
 -----------------
 
-The three top misses of sign-off were taken up in 3734508, which is not part of ``v1.0``: registers
+The three top misses of sign-off were taken up in 3734508, which is not part of release 1.0: registers
 on a branch net farther than 150 um from its buffer get a copy of the buffer among them, the counters'
 useful skew is removed, and the top's ECO also buffers pins within 5% of their slew or load limit.
 On a copy of this run's placement, the first of these took the register clock pins over 150 ps at
