@@ -76,7 +76,8 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
 	$(call openroad,2_floorplan) flow/stages/floorplan.tcl
 
 # Placement
-$(BUILD)/%/3_1_global_place.inputs: $(BUILD)/%/2_floorplan.odb flow/stages/global_place.tcl $(session_inputs) FORCE
+$(BUILD)/%/3_1_global_place.inputs: $(BUILD)/%/2_floorplan.odb flow/stages/global_place.tcl flow/%/placement_edits.tcl \
+    $(session_inputs) FORCE
 	$(call stamp,,density=$(place_density_$*))
 
 $(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/3_1_global_place.inputs

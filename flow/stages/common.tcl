@@ -256,9 +256,17 @@ proc clear_decap_near_antennas {report reach} {
   set handle [open $report]
   set boxes {}
   foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+)/[^/\s]+\s} $line -> name]} {
+    if {[regexp {^\s*Pin:\s+(\S+)/([^/\s]+)\s} $line -> name pin]} {
       set inst [$block findInst $name]
-      if {$inst ne "NULL"} {
+      if {$inst eq "NULL"} {
+        continue
+      }
+      # A macro's pin, not its whole outline: with the outline, the first round on the top of run 38 cleared
+      # 2,861 cells along the edges of macros for 40 pins.
+      set iterm [$inst findITerm $pin]
+      if {[[$inst getMaster] isBlock] && $iterm ne "NULL"} {
+        lappend boxes [$iterm getBBox]
+      } else {
         lappend boxes [$inst getBBox]
       }
     }

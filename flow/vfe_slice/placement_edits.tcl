@@ -1,0 +1,1 @@
+# Slice edits after global placement: none
