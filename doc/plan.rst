@@ -753,6 +753,13 @@ exist. They have no reset, so a reset of this block alone does not interrupt the
 wires between them cross the bank field on Metal5, with repeaters only in the gaps between bank
 columns.
 
+Global placement weighs a stage the same anywhere on the line from its west pin to its east pin, and
+in run 38 it left most second-stage registers and their output buffers in the west half, 3.2 mm
+from their pins, where 55 outputs broke the transition limit. The top's placement edits
+(``flow/vfe_top/placement_edits.tcl``) therefore move each stage register, its port buffer and its
+reset tie to the pin's height in its end strip after global placement, and detailed placement
+legalizes them.
+
 Test
 ----
 
