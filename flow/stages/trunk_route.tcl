@@ -148,9 +148,101 @@ while {[check_antennas -report_file $report_dir/5_2_route_trunks_antennas.txt] >
   detailed_route {*}$route_args
   incr rounds
 }
+
+# Diodes on the trunk's own track
+# A trunk that runs a long way on Metal4 can land straight on a leaf buffer's pin, and the diode that repair
+# puts at the cell's west end is then joined over Metal5, which leaves the Metal4 run unprotected: on the top
+# of run 39, 830 um of Metal4 through a slice channel reached clkbuf_leaf_199's pin at a ratio of 229 against
+# 200 after three rounds, with three diodes joined over Metal5. Up to two more rounds therefore put a diode
+# in the row next to each listed pin on the side of the net's driver, with its own pin on the trunk pin's
+# vertical track, where the run from the driver passes over it. The net is routed globally again with its
+# new pin, as repair does, since the detailed router leaves a pin without a guide unconnected.
+proc violating_antenna_pins {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set pins {}
+  set current ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)/([^/\s]+)\s} $line -> name pin]} {
+      set inst [$block findInst $name]
+      set current [expr {$inst eq "NULL" ? "" : [$inst findITerm $pin]}]
+    } elseif {[string match *VIOLATED* $line] && $current ne "" && $current ne "NULL" && $current ni $pins} {
+      lappend pins $current
+    }
+  }
+  close $handle
+  return $pins
+}
+
+proc place_track_diodes {pins} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set site [ord::microns_to_dbu 0.48]
+  set row_height [ord::microns_to_dbu 3.78]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    dict set rows [[$row getBBox] yMin] [$row getOrient]
+  }
+  set placed {}
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set x [expr {round(($pin_x - [$diode getWidth] / 2.0) / $site) * $site}]
+    set cell_y [lindex [[$iterm getInst] getLocation] 1]
+    set driver_y $cell_y
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver_y [lindex [[$other getInst] getLocation] 1]
+      }
+    }
+    set step [expr {$driver_y > $cell_y ? $row_height : -$row_height}]
+    set y [expr {$cell_y + $step}]
+    if {![dict exists $rows $y]} {
+      set y [expr {$cell_y - $step}]
+    }
+    if {![dict exists $rows $y]} {
+      utl::error FLW 721 "No row beside [[$iterm getInst] getName] for a diode."
+    }
+    set cell [odb::dbInst_create $block $diode "trunk_diode_[incr ::trunk_diodes]"]
+    $cell setOrient [dict get $rows $y]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect [$iterm getNet]
+    lappend placed [list $cell $pin_x]
+  }
+  return $placed
+}
+
+set ::trunk_diodes 0
+set track_rounds 0
+while {[check_antennas -report_file $report_dir/5_2_route_trunks_antennas.txt] > 0 && $track_rounds < 2} {
+  set pins [violating_antenna_pins $report_dir/5_2_route_trunks_antennas.txt]
+  if {[llength $pins] == 0} {
+    utl::error FLW 719 "The trunk antenna report names no violating pin."
+  }
+  remove_fill_cells
+  clear_decap_near_antennas $report_dir/5_2_route_trunks_antennas.txt 20.0
+  global_route -start_incremental
+  set placed [place_track_diodes $pins]
+  detailed_placement
+  global_route -end_incremental
+  # The legalized diode's pin should stay within a site of the trunk pin's track.
+  foreach entry $placed {
+    lassign $entry cell pin_x
+    set box [[$cell findITerm A] getBBox]
+    set off [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)}]]
+    utl::info FLW 722 "[$cell getName] on [[[$cell findITerm A] getNet] getName], [format %.2f $off] um off the pin's track."
+  }
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+  incr track_rounds
+  utl::info FLW 720 "[llength $placed] diodes placed on the tracks of trunk pins in round $track_rounds."
+}
 set antenna_nets [check_antennas -report_file $report_dir/5_2_route_trunks_antennas.txt]
 if {$antenna_nets > 0} {
-  utl::error FLW 708 "$antenna_nets trunks break the antenna rule after $rounds repair rounds."
+  utl::error FLW 708 "$antenna_nets trunks break the antenna rule after $rounds repair rounds and $track_rounds rounds of\
+    diodes on their tracks."
 }
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
