@@ -138,6 +138,8 @@ set route_args [list -output_drc $report_dir/5_2_route_trunks_drc.rpt -verbose 1
 detailed_route {*}$route_args
 
 # Trunk antennas
+set diodes_before [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "sg13g2_antennanp" ? $inst : ""}}]
+set diodes_before [lsearch -all -inline -not $diodes_before {}]
 set rounds 0
 while {[check_antennas -report_file $report_dir/5_2_route_trunks_antennas.txt] > 0 && $rounds < 3} {
   remove_fill_cells
@@ -155,8 +157,10 @@ while {[check_antennas -report_file $report_dir/5_2_route_trunks_antennas.txt] >
 # of run 39, 830 um of Metal4 through a slice channel reached clkbuf_leaf_199's pin at a ratio of 229 against
 # 200 after three rounds, with three diodes joined over Metal5. Up to two more rounds therefore put a diode
 # in the row next to each listed pin on the side of the net's driver, with its own pin on the trunk pin's
-# vertical track, where the run from the driver passes over it. The net is routed globally again with its
-# new pin, as repair does, since the detailed router leaves a pin without a guide unconnected.
+# vertical track, where the run from the driver passes over it. The diodes that this stage's repair rounds put
+# on such a net go, since they protect nothing and count against the fanout limit of 8 (the trunk above had
+# nine loads with them). The net is routed globally again with its new pin, as repair does, since the
+# detailed router leaves a pin without a guide unconnected, and its old wires go with it.
 proc violating_antenna_pins {report} {
   set block [ord::get_db_block]
   set handle [open $report]
@@ -223,6 +227,20 @@ while {[check_antennas -report_file $report_dir/5_2_route_trunks_antennas.txt] >
   remove_fill_cells
   clear_decap_near_antennas $report_dir/5_2_route_trunks_antennas.txt 20.0
   global_route -start_incremental
+  set removed 0
+  foreach net [lsort -unique [lmap iterm $pins {$iterm getNet}]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && $inst ni $diodes_before} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 723 "$removed diodes of the repair rounds removed from the listed trunks."
   set placed [place_track_diodes $pins]
   detailed_placement
   global_route -end_incremental
