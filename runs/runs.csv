@@ -67,3 +67,8 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 37_release_1_2_layouts,2026-12-23,3545752,vfe_top,5_2_route,-0.064,-0.103,,0,0,380815,3278.40 x 2116.80 um (6.94 mm2 1.55:1) with the south strip at 124.74 um; no overflow at global route; decap 37423 cells; antenna repair clears decap near listed pins (0 nets after 3 rounds); row-height spare candidates with 30 groups gave -1.10 ns and a fixed reset synchronizer -2.98 ns with overflow 41 and were reverted
 38_release_1_2_build,2026-12-23,3545752,vfe_slice,signoff,0.716,0.000,0.047,0,0,360233,make signoff from a fresh clone; SIGNOFF PASS (29) and with --release (30); decap 7138 at insertion and final; spare reach 158 um; slice layout 933 s
 38_release_1_2_build,2026-12-23,59de82b,vfe_top,6_final,0.042,0.000,0.032,0,,382434,ECO stopped on a port among the violators at 3545752 and the folder was taken up again at 59de82b; 55 bmode_out port slews up to 2.75 ns (second pass-through stage and port buffers placed at the west edge); decap 37423 at insertion 33888 final; strip busiest cut 369 nets; sign-off not finished when recorded
+39_pass_through_placement_and_trunk_antennas,2026-12-23,d1976a4,vfe_top,5_1_grt,-2.385,-3.374,,0,,397081,pass-through stages moved beside their pins after global placement (768 cells): 10 slew violations at placement against 139; placement regions left the global placer's result unchanged; the trunk route stopped on 830 um of Metal4 at a leaf pin (ratio 229) at 7 threads and in a clean build at 819cac8 at 8 threads
+39_pass_through_placement_and_trunk_antennas,2026-12-23,11df22f,vfe_top,5_3_eco,0.077,0.000,0.032,0,,,a diode on the trunk pin's track cleared the trunk in one round; ECO from -0.967 ns to +0.077 ns; one fanout violation left (nine loads with the repair diodes)
+39_pass_through_placement_and_trunk_antennas,2026-12-23,9a3c437,vfe_top,5_3_eco,0.074,0.000,0.031,0,,,the track round removes the repair diodes of its trunk; ECO from -0.957 ns to +0.074 ns with no electrical violation
+40_release_1_2_build,2026-12-23,9a3c437,vfe_slice,signoff,0.716,0.000,0.047,0,0,360233,make signoff from a fresh clone (98 min); SIGNOFF PASS (29) and with --release (30); byte for byte run 38's slice; decap 7138 at insertion and 7064 final
+40_release_1_2_build,2026-12-23,9a3c437,vfe_top,signoff,0.074,0.000,0.031,0,0,398348,SIGNOFF FAIL on clocks: port skew 0.813 ns (vector output gate tapped 1.4 mm away and 0.74 ns late); 29 checks pass; die area open; electrical passes; flat crossing -0.068 ns; drop of both levels 2.43 and 2.67 mV; decap 36865 and 34465

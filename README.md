@@ -15,12 +15,9 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 ## Status
 
 Release 1.1 (acbff57, run 33) is still the last release. Main holds the design of release 1.2, which
-is not made yet: its slice is signed off, and its top is routed but misses its electrical targets. All
-release 1.2 figures below come from run 38, `make signoff NUM_THREADS=8` from a fresh clone with an
-empty `build/` at 3545752. Its top stopped in the routed ECO on a port among the electrical violators,
-and once that was fixed (59de82b) the same build folder was taken up again by `make signoff`, which
-reran only the stages whose inputs changed (the slice's ECO, with the same result, and the top from its
-ECO on).
+is not made yet: its slice is signed off, and its top fails one sign-off check, the clock skew at the
+vector output's port registers. All release 1.2 figures below come from run 40, `make signoff
+NUM_THREADS=8` from a fresh clone with an empty `build/` at **9a3c437**, unless a row names another run.
 
 Release 1.2 takes the slice of the area recovery (flop sharing, a byte-wide result port, a one-entry
 result buffer and tie cells shared in 80 um tiles), whose RTL is frozen at **493790b**, and rebuilds
@@ -28,37 +25,37 @@ both levels around it with 25 spare groups a level and decap (run 37). The block
 slice, the fallback that the requirements accept, at one vector every 16 cycles.
 
 * The slice of release 1.2 is **signed off**: SIGNOFF PASS with 29 checks, and 30 with the release
-  bars (run 38).
-* The top of release 1.2 is **not signed off**. It is 3,278.40 x 2,116.80 um (6.94 mm2, 1.55:1,
-  against 7.53 mm2 in release 1.1), routes with no overflow, and after the routed ECO its setup slack
-  is +0.042 ns and its hold slack +0.032 ns by the flow's own extraction. 55 output ports of the B-mode
-  pass-through break the 1.2 ns transition limit, up to 2.75 ns on `bmode_out[94]`, because the placer
-  put the second pass-through stage and its port buffers at the west edge, 3.2 mm from their pins.
-  In the top's sign-off of run 38, 25 checks had passed when this was written, among them slack, LVS,
-  routing, equivalence, crossings, gate-level simulation and levels. Electrical failed on the same 55
-  ports (2.751 ns on `bmode_out[94]` at the slow corner), and the drop check stopped, because the top's
-  sign-off configuration still named release 1.1's feed points, which now lie off the die. They are
-  taken from the new floorplan since a5e6b32, and with them the drop check passes at 0.186% (2.23 mV,
-  `signoff run --only ir` on run 38's top). DRC had not finished.
+  bars (run 40, byte for byte the slice of run 38).
+* The top of release 1.2 is **not signed off**: SIGNOFF FAIL on `clocks`, 29 checks pass, and the
+  die-area goal is open. It is 3,278.40 x 2,116.80 um (6.94 mm2, 1.55:1, against 7.53 mm2 in release
+  1.1), with setup +0.074 ns, hold +0.031 ns, no electrical violation, DRC 0 and LVS passing. The
+  pass-through's stages now stand beside their pins (run 39), which cleared run 38's 55 `bmode_out`
+  slews. The port registers of `vec_data` are clocked 0.81 ns after the mean of the port registers at
+  the slow corner, against 0.5 ns: the tree stage taps their clock gate 1.4 mm from its tree buffer and
+  the gate comes 0.74 ns late. The same late taps leave one crossing into slice 0 at -0.068 ns in flat
+  timing. The fix is a second aim of those taps, and it needs the top rebuilt from its tree.
 * The release 1.1 top remains SIGNOFF OPEN on its die-area goal alone (run 35).
 
 Release 1.2 against release 1.1:
 
-| figure | release 1.1 (run 34) | release 1.2 (run 38) |
+| figure | release 1.1 (run 34) | release 1.2 (run 40) |
 |---|---|---|
 | slice outline | 804.00 x 805.14 um | 765.60 x 767.34 um |
 | top outline | 3429.60 x 2196.18 um, 7.53 mm2, 1.56:1 | 3278.40 x 2116.80 um, 6.94 mm2, 1.55:1 |
-| slice placed area, cells at synthesis | 356,247 um2; 19,107 logic cells, 2,773 flops | 322,274 um2 with spares; 18,795 logic cells, 2,434 flops |
+| slice placed area, cells at synthesis | 356,247 um2; 19,107 logic cells, 2,773 flops | 322,274 um2 with spares (run 37); 18,795 logic cells, 2,434 flops |
 | top own cells at synthesis | 7,279 logic cells, 2,647 flops | 8,102 logic cells, 2,919 flops |
-| top own-logic utilization at placement | 19.3% | 22.2% with spares, 21.8% without (run 37) |
+| top own-logic utilization at placement | 19.3% | 22.8% with spares, 22.5% without |
 | slice setup, hold (fast) | +0.639 ns, +0.018 ns | +0.716 ns, +0.047 ns |
-| top setup, hold (fast) | +0.078 ns, +0.033 ns | +0.042 ns, +0.032 ns (flow's extraction after the ECO) |
-| power (workload, typical) | slice 24.25 mW, block 138.8 mW | slice 23.26 mW |
-| tie cells, slice and top | 2,583 and 6,542 | 433 and 1,165, 100 of each in the spare groups |
+| top setup, hold (fast) | +0.078 ns, +0.033 ns | +0.074 ns, +0.031 ns |
+| top port skew (slow) | 0.379 ns | 0.813 ns, against 0.5 ns |
+| flat timing: crossing setup, worst hold (fast) | +0.048 ns, +0.033 ns | -0.068 ns, +0.031 ns |
+| static drop of both levels | 3.14 mV VDD, 2.47 mV VSS | 2.43 mV VDD, 2.67 mV VSS |
+| power (workload, typical) | slice 24.25 mW, block 138.8 mW | slice 23.26 mW, block 134.7 mW |
+| tie cells, slice and top | 2,583 and 6,542 | 433 and 1,164, 100 of each in the spare groups |
 | spare groups | none | 25 in the slice, 25 at the top |
-| decap, slice (insertion, final) | none | 7,138 and 7,138 cells, 80,343 um2 |
-| decap, top (insertion, final) | none | 37,423 cells (463,915 um2) at insertion, 33,888 (421,293 um2) in the final database |
-| top electrical | no pin over | 55 `bmode_out` ports over 1.2 ns (flow's report after the ECO) |
+| decap, slice (insertion, final) | none | 7,138 cells (80,343 um2) and 7,064 (79,474 um2) |
+| decap, top (insertion, final) | none | 36,865 cells (456,811 um2) and 34,465 (427,777 um2) |
+| layout pictures | `doc/vfe_top_routed.png` at run 34 | `runs/40_top_routed.png`, `runs/38_slice_routed.png` (the same slice) |
 
 
 Timing is at the aged slow corner `slow_1p08V_125C_aged` for setup and at `fast_1p32V_m40C` for
@@ -69,20 +66,20 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 
 | slice target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 38 |
-| setup slack | 0 or better | +0.716 ns | run 38 |
-| hold slack | 0 or better | +0.047 ns (fast corner), +0.238 ns (slow corner) | run 38 |
-| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 38 |
-| DRC, LVS | clean | 0 violations, LVS pass | run 38 |
-| static IR drop | 0.5% (of 3%) | 0.060% (0.72 mV) | run 38 |
-| outline | near square, at most 648,000 um2 | 765.60 x 767.34 um, 587,476 um2 | run 38 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 40 |
+| setup slack | 0 or better | +0.716 ns | run 40 |
+| hold slack | 0 or better | +0.047 ns (fast corner), +0.238 ns (slow corner) | run 40 |
+| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 40 |
+| DRC, LVS | clean | 0 violations, LVS pass | run 40 |
+| static IR drop | 0.5% (of 3%) | 0.060% (0.72 mV) | run 40 |
+| outline | near square, at most 648,000 um2 | 765.60 x 767.34 um, 587,476 um2 | run 40 |
 | utilization | 58% | 58.1% placed with spares, 57.3% without; 64.9% after the tree and routing | `make check-slice`, run 37 |
-| spare groups | 20 to 30, every row point within 160 um | 25 groups, 4,309 um2; 158 um | `make check-final-slice`, run 38 |
-| decap | recorded at insertion and in the final database | 7,138 cells, 80,343 um2, both | run 38 |
-| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 352 trunks | `make check-trunks-slice`, run 38 |
-| scan shift, four-state simulation | pass | both pass on the routed netlist | run 38 |
+| spare groups | 20 to 30, every row point within 160 um | 25 groups, 4,309 um2; 158 um | `make check-final-slice`, run 40 |
+| decap | recorded at insertion and in the final database | 7,138 cells (80,343 um2) at insertion, 7,064 (79,474 um2) final | run 40 |
+| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 352 trunks | `make check-trunks-slice`, run 40 |
+| scan shift, four-state simulation | pass | both pass on the routed netlist | run 40 |
 | cells at synthesis | about 16,000 | 18,795 logic cells, 2,434 flops | 493790b |
-| power (workload, typical) | | 23.26 mW | run 38 |
+| power (workload, typical) | | 23.26 mW | run 40 |
 
 | top target (release 1.1) | specification | measured | source |
 |---|---|---|---|
@@ -107,41 +104,73 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | power (workload, typical) | | 138.8 mW with the four slices | run 34 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 98.5% branches; 29 of 30 and 19 of 20 | run 30 |
 
+| top target (release 1.2) | specification | measured | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | **FAIL** on `clocks`; 29 checks pass; the die-area goal is open | run 40 |
+| setup slack | 0 or better | +0.074 ns | run 40 |
+| hold slack | 0 or better | +0.031 ns (fast corner), +0.074 ns (slow corner) | run 40 |
+| slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | no pin over | run 40 |
+| clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 52 ps at typical | run 40 |
+| clock skew at port registers | 0.5 ns | **0.813 ns** (slow), 0.504 ns (typical), 0.359 ns (fast): 70 `vec_data` and other port registers late | run 40 |
+| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 40 |
+| equivalence, gate-level simulation, crossings | pass | pass | run 40 |
+| slices signed off (levels) | the slice's whole run passes | pass | run 40 |
+| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.163% (1.95 mV); with the slice 2.43 mV VDD, 2.67 mV VSS | run 40, `make ir-total` |
+| flat timing with the slices' netlists and SPEF | every endpoint met | setup **-0.068 ns** at one crossing into slice 0, +0.085 ns at the top; hold +0.031 ns at fast, +0.074 ns at slow | `make flat-timing`, run 40 |
+| outline | about 3:2, at most 6,500,000 um2 | 3278.40 x 2116.80 um, 1.55:1, 6.94 mm2 | run 40 |
+| own-logic utilization | 50% | 22.8% of the free rows at placement with spares, 22.5% without | `make check-top`, run 40 |
+| spare groups | 20 to 30, every row point within 500 um | 25 groups, 4,309 um2; **593 um** | `make check-final-top`, run 40 |
+| decap | recorded at insertion and in the final database | 36,865 cells (456,811 um2) at insertion, 34,465 (427,777 um2) final | run 40 |
+| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 261 trunks | `make check-trunks-top`, run 40 |
+| scan shift, four-state simulation | pass | pass on the routed netlist | run 40 |
+| hand-off views and their checks | pass | pass, with a planted fault caught by each | `make handoff`, run 40 |
+| own cells at synthesis | about 10,000 | 8,102 logic cells, 2,919 flops | 493790b |
+| power (workload, typical) | | 134.7 mW with the four slices | run 40 |
+
 | design target | specification | measured | source |
 |---|---|---|---|
 | lanes per slice | 2 (1 accepted) | 1 | `vfe_pkg` |
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
-| bench | every run passes | 16 of 16 bench items | run 38 |
+| bench | every run passes | 16 of 16 bench items | run 40 |
 
 Closed: the slice, signed off with every check passing; the merge of the area recovery, with the
 bench, coverage and mutants at both levels; spare groups and decap at both levels with their counts;
-the top's outline at 6.94 mm2 with no overflow and its routing, trunks and timing by the flow's reports (run 38); the specification, model, bench and review tables (C1 to C5, D1 to D7, A1 to A4, B1
-to B3); the outline study (run 25); the area recovery (runs 36 and 37); the routed-database ECO stage;
-and CI.
+the top's outline at 6.94 mm2 with no overflow, its electrical targets with the pass-through beside
+its pins, its setup and hold, DRC, LVS, drop, trunks, scan, hand-off views and 29 sign-off checks
+(run 40); the specification, model, bench and review tables (C1 to C5, D1 to D7, A1 to A4, B1 to B3);
+the outline study (run 25); the area recovery (runs 36 and 37); the routed-database ECO stage; and CI.
 
 Open, each with a row in `signoff/pending`:
 
+* The top's clock skew at its port registers is 0.813 ns at the slow corner and 0.504 ns at typical,
+  against 0.5 ns: the vector output's clock gate is tapped 1.4 mm from its tree buffer and comes
+  0.74 ns late (run 40). A second aim of such taps, from the wire rate that the first showed, is the
+  planned fix, and it needs the top rebuilt from its tree.
 * The top's outline is 6.94 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
   top, and the south strip's busiest cut keeps the configuration bus and the order RAMs' read data.
-* The top's own logic fills 22.2% of its free rows against 50%, for the same reason.
+* The top's own logic fills 22.8% of its free rows against 50%, for the same reason.
 * The top's spare groups leave a point of the south strip 593 um from the nearest group, against the
-  floorplan check's 500 um (run 37).
-* The top of release 1.2 is not signed off: 55 `bmode_out` ports break the 1.2 ns transition limit
-  (run 38). A placement region for each pass-through stage in its end strip is the planned fix, and it
-  needs the top rebuilt. Its flat timing, the drop of both levels together and the hand-off views
-  were not judged on release 1.2.
+  floorplan check's 500 um (run 40).
+
 Open without a row:
 
+* Flat timing of the top with the four slices misses by 0.068 ns at one crossing, from channel 1's
+  first column select into slice 0's lane inputs (run 40). The select's tap comes 0.61 ns late, for
+  the same reason as the port skew, and the same fix covers it.
 * The slice is 17% above its stated 16,000 cells with the flow's delay mapping (18,795).
 * Surviving mutants, within the bars: in the slice, a clock-gate enable term of the solver stuck at 1
   and `power_done` without reset; in the top, `lane_start` never issued (the lane's own count wraps
   every 64 samples). Each changes no port value in the bench's runs.
 * The top's placement moves far with small changes of its inputs (run 37): counting spare candidates
-  by row height, or fixing the reset synchronizer, each gave a setup miss at global route.
-* The antenna rounds clear the decap round the whole cell that holds a listed pin, so a pin of a slice
-  or an SRAM clears the decap along that macro's edge (2,861 cells in the top's first round, run 38).
-* Release 1.2's figures come from a build folder taken up again after a one-file fix of the ECO script
-  (run 38), not from an empty folder at the fixed commit.
+  by row height, or fixing the reset synchronizer, each gave a setup miss at global route. Moving the
+  pass-through (run 39) changed a net above the order RAMs from a setup margin to -0.96 ns before the
+  routed ECO, which mended it.
+* The global-route stage's last estimate can differ by more than 2 ns from a clean estimate of the
+  same database, and a clean estimate from its guides missed a detour that extraction then showed
+  (run 39). Only extracted figures are taken as results.
+* The tree stage's taps come late: 52 of 67 arrivals more than 0.15 ns after their targets (run 40),
+  since a far tap's wire is slower than the 0.3 ns per mm allowed. The top closes setup and hold with
+  them; only port skew and the crossing above miss.
 
 ## Releases
 
@@ -152,7 +181,7 @@ A release is named by its commit, and its figures come from a clean build of tha
 |---|---|---|---|---|
 | 1.0 | 2c740af | run 30 | SIGNOFF PASS | FAIL, 28 checks pass (SRAM pin capacitance, port skew, typical clock slew, die-area goal) |
 | 1.1 | acbff57 | run 33, repeated at e2f610b by run 34 and at 781138f by run 35 | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open |
-| 1.2 (not made) | 59de82b | run 38, from a fresh clone at 3545752 taken up again at 59de82b | SIGNOFF PASS | not signed off: 55 `bmode_out` port slews over 1.2 ns |
+| 1.2 (not made) | 9a3c437 | run 40, from a fresh clone | SIGNOFF PASS | SIGNOFF FAIL on `clocks` (port skew 0.813 ns against 0.5 ns), 29 checks pass, die-area goal open; flat timing -0.068 ns at one crossing |
 
 ## Documents
 
@@ -187,7 +216,8 @@ and with `--release`, then the project's own checks and their planted faults, wr
 views and ends with `signoff lock` (`scripts/signoff.sh`). It ends with `N passed, N failed`. Its time
 is a figure of the run and the machine, not of the block. At eight threads run 34 took 62 minutes,
 run 35 took 76 minutes on another machine (top layout 32, top sign-off 30), and a rebuild at 781138f on
-a third machine of 15 cores took 142 minutes (top layout 60, top sign-off 54).
+a third machine of 15 cores took 142 minutes (top layout 60, top sign-off 54). Run 40 took 98 minutes
+(top layout 57, top sign-off 21).
 
 Other targets:
 
