@@ -101,3 +101,30 @@ build by calling ``scripts/check_floorplan.tcl`` and ``scripts/strip_wires.py`` 
 
 Pictures: ``runs/40_top_routed.png`` (also ``doc/vfe_top_routed.png``). The slice's routed picture
 is ``runs/38_slice_routed.png``, since the slice's GDS is unchanged.
+
+Second aim of the taps, an iteration after the build
+----------------------------------------------------
+
+The planned fix was tried once on an iteration build of the same top, with the stage scripts run by
+hand at 7 threads from run 40's placed database (equal to the clean build's at every stage it was
+compared). The change stands on the branch ``tap-reaim`` (6f5d2c8) and not on main. The tree stage
+aims the taps of port-register gates and crossbar selects up to three more times, each from the arrival
+and wire rate of the last tap; 45 re-aims moved the vector output's gate from 4.061 ns to 3.449 ns
+against 3.323 ns, but some selects overshot (channel 1's column 0 select: 2.062 ns against 2.568 ns)
+and others stayed late (channel 1's column 3 select: 3.488 ns against 3.300 ns).
+
+.. code-block:: text
+
+   routed ECO       start -0.423 ns setup, -0.038 ns hold (fast), 25 electrical violations;
+                    end +0.054 ns, +0.033 ns, none
+   sign-off --only clocks,slack,electrical on the iteration's final database:
+                    slack and electrical pass: setup +0.046 ns, hold +0.033 ns
+                    port skew (slow) 0.599 ns against 0.5 ns, vec_valid_reg at 3.635 ns, mean 3.036 ns,
+                    4 of 527 port registers over; typical and fast pass
+   flat timing, setup (slow): crossing -0.070 ns at channel 1's column 3 select into slice 0,
+                    -0.024 ns at slice 3's group 0 select; slice +0.716 ns, top +0.054 ns
+
+The second aim takes the vector data registers within the bar but not ``vec_valid`` and ``vec_last``,
+which hang on the ungated tree in the same corner of the south strip, and the crossing still misses.
+The aim is therefore not taken onto main. What is left is the lateness of the south-east corner's
+leaves, which the branch buffer above the slice row reaches through 830 um of a slice channel.
