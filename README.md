@@ -33,7 +33,9 @@ slice, the fallback that the requirements accept, at one vector every 16 cycles.
   slews. The port registers of `vec_data` are clocked 0.81 ns after the mean of the port registers at
   the slow corner, against 0.5 ns: the tree stage taps their clock gate 1.4 mm from its tree buffer and
   the gate comes 0.74 ns late. The same late taps leave one crossing into slice 0 at -0.068 ns in flat
-  timing. The fix is a second aim of those taps, and it needs the top rebuilt from its tree.
+  timing. A second aim of those taps, tried on an iteration build (run 40, branch `tap-reaim`), gave
+  0.599 ns and left the crossing at -0.070 ns: the south-east corner's leaves, fed through 830 um of a
+  slice channel, stay late, and they are what is left to fix.
 * The release 1.1 top remains SIGNOFF OPEN on its die-area goal alone (run 35).
 
 Release 1.2 against release 1.1:
@@ -144,8 +146,8 @@ Open, each with a row in `signoff/pending`:
 
 * The top's clock skew at its port registers is 0.813 ns at the slow corner and 0.504 ns at typical,
   against 0.5 ns: the vector output's clock gate is tapped 1.4 mm from its tree buffer and comes
-  0.74 ns late (run 40). A second aim of such taps, from the wire rate that the first showed, is the
-  planned fix, and it needs the top rebuilt from its tree.
+  0.74 ns late (run 40). A second aim of such taps brought it to 0.599 ns on an iteration build, with
+  `vec_valid` and `vec_last` on the late leaves of the south-east corner (run 40).
 * The top's outline is 6.94 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
   top, and the south strip's busiest cut keeps the configuration bus and the order RAMs' read data.
 * The top's own logic fills 22.8% of its free rows against 50%, for the same reason.
