@@ -72,3 +72,4 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 39_pass_through_placement_and_trunk_antennas,2026-12-23,9a3c437,vfe_top,5_3_eco,0.074,0.000,0.031,0,,,the track round removes the repair diodes of its trunk; ECO from -0.957 ns to +0.074 ns with no electrical violation
 40_release_1_2_build,2026-12-23,9a3c437,vfe_slice,signoff,0.716,0.000,0.047,0,0,360233,make signoff from a fresh clone (98 min); SIGNOFF PASS (29) and with --release (30); byte for byte run 38's slice; decap 7138 at insertion and 7064 final
 40_release_1_2_build,2026-12-23,9a3c437,vfe_top,signoff,0.074,0.000,0.031,0,0,398348,SIGNOFF FAIL on clocks: port skew 0.813 ns (vector output gate tapped 1.4 mm away and 0.74 ns late); 29 checks pass; die area open; electrical passes; flat crossing -0.068 ns; drop of both levels 2.43 and 2.67 mV; decap 36865 and 34465
+40_release_1_2_build,2026-12-23,6f5d2c8,vfe_top,signoff (clocks slack electrical),0.046,0.000,0.033,0,,,iteration on branch tap-reaim: second aim of late clock taps; port skew 0.599 ns (vec_valid_reg); flat crossing -0.070 ns; not taken onto main
