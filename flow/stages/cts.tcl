@@ -30,6 +30,20 @@ clock_tree_synthesis -obstruction_aware -sink_clustering_enable -sink_clustering
   -dont_use_dummy_load
 report_cts -out_file $report_dir/4_cts_tree.txt
 
+# Clock wire estimate of the built tree
+# The platform's clock wire stands for a thin wire on the lower layers, while the trunks route on Metal4 and
+# Metal5 at double width. A block may give the resistance and capacitance per um of its routed clock wires in
+# routed_clock_wire. The built tree, its taps and the repair on it are then judged with them; the tree builder
+# itself keeps the platform's. Capacitance is scaled by corner as the other wire estimates are.
+if {[info exists routed_clock_wire]} {
+  lassign $routed_clock_wire resistance capacitance
+  set scale [dict create slow_1p08V_125C_aged 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88]
+  foreach corner [sta::scenes] {
+    set_wire_rc -clock -resistance $resistance -capacitance [expr {$capacitance * [dict get $scale $corner]}] -corner $corner
+  }
+  utl::info FLW 507 "Clock wires estimated at $resistance kohm and $capacitance pF per um after the tree."
+}
+
 # Block taps
 # A block whose clock setup defines tap_clock_sinks hangs its early sinks on the built tree here.
 if {[llength [info procs tap_clock_sinks]] > 0} {

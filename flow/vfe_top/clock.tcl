@@ -10,6 +10,14 @@ set_cts_config -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg1
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 300 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 800 -apply_ndr none
 
+# Routed clock wire
+# Resistance and capacitance per um of the top's routed clock wires, for the estimates after the tree: half the
+# kit's Metal4 resistance for a double-width trunk, and a capacitance fitted to the routed tree. On the build of
+# run 40 with the second aim of its taps, the tree stage's estimate with these values put the port registers'
+# arrivals about their mean within 0.064 ns rms (worst 0.18 ns) of the routed and extracted ones, against
+# 0.27 ns rms (worst 0.69 ns) with the platform's clock wire, whose resistance is eight times higher.
+set routed_clock_wire {3.16e-04 1.8e-04}
+
 # SRAM clock pins off the tree
 # The tree builder puts the SRAMs on the slices' macro tree and balances them with the slices' internal latency,
 # which clocked the banks up to 1.3 ns after their channel registers (run 19). Their clock pins are therefore
@@ -180,6 +188,12 @@ set ::early_register_pattern {^(u_chan[12]\.gen_column\[[0-9]+\]\.column_select|
 set ::early_register_count 20
 set ::early_skew 0.4
 
+# Port registers
+# The leaves and gates of the port registers are aimed at the port registers' mean when they reach beyond
+# port_window of it. Sign-off allows 0.5 ns; the clock wire estimate of this stage put single port registers
+# up to 0.18 ns from their routed arrivals about the mean on the build of run 40.
+set ::port_window 0.25
+
 # Slice clock spine
 # The tree builder joins the four slice clock pins by a two-level macro tree whose nets run across the slice
 # row, up to 2 mm for two slices on one 16x buffer, so the slices' clock pins saw 0.79 and 0.93 ns of
@@ -253,6 +267,7 @@ proc drive_slice_clocks {} {
 proc remove_unloaded_buffers {} {
   set block [ord::get_db_block]
   set removed 0
+  set names {}
   set again 1
   while {$again} {
     set again 0
@@ -261,6 +276,8 @@ proc remove_unloaded_buffers {} {
       if {$output eq "NULL" || ![regexp {^(clkbuf|delaybuf|wire)[_0-9]} [$inst getName]]} continue
       set net [$output getNet]
       if {$net eq "NULL" || [llength [lsearch -all -inline -not [lmap load [$net getITerms] {$load isInputSignal}] 0]] > 0} continue
+      lappend names [$inst getName]
+      [$inst findITerm A] disconnect
       $output disconnect
       odb::dbNet_destroy $net
       odb::dbInst_destroy $inst
@@ -268,7 +285,76 @@ proc remove_unloaded_buffers {} {
       set again 1
     }
   }
-  utl::info FLW 513 "$removed clock buffers without loads removed."
+  utl::info FLW 513 "$removed clock buffers without loads removed[expr {$removed > 0 ? ": [join $names {, }]" : ""}]."
+  return $names
+}
+
+# Port registers
+# Sign-off holds every register that launches to an output port or captures from an input port within 0.5 ns
+# of their mean clock arrival. They are found here as sign-off's functional mode sees them, with scan enable
+# and test mode held at 0 for the search, since the flow leaves both free.
+proc port_register_names {} {
+  set held [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $held
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -path_delay max] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -path_delay max] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  unset_case_analysis $held
+  return $names
+}
+
+# Port registers of clk_core under a clock net, through buffers and clock gates, with their arrivals
+proc port_register_arrivals {net port_names} {
+  set arrivals {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master findMTerm GCLK] ne "NULL"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_buf_* [$master getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[dict exists $port_names [string map {\\ {}} [$inst getName]]]} {
+        lappend arrivals [arrival [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Spread of the port registers of clk_core about their mean, for the stage log
+proc port_register_spread {port_names} {
+  set arrivals [port_register_arrivals [[ord::get_db_block] findNet clk_core] $port_names]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set sorted [lsort -real $arrivals]
+  return [list [llength $arrivals] $mean [expr {[lindex $sorted 0] - $mean}] [expr {[lindex $sorted end] - $mean}]]
 }
 
 proc tap_clock_sinks {} {
@@ -286,6 +372,9 @@ proc tap_clock_sinks {} {
   set registers {}
   set early_registers {}
   set gates {}
+  set port_names [port_register_names]
+  set port_leaves [dict create]
+  set port_arrivals {}
   set pending [list [$block findNet clk_core]]
   while {[llength $pending] > 0} {
     set pending [lassign $pending net]
@@ -297,106 +386,302 @@ proc tap_clock_sinks {} {
         lappend gates $inst
       } elseif {[string match sg13g2_buf_* [$master getName]]} {
         set output [$inst findITerm X]
-        lappend taps [list $inst [arrival [$inst getName]/X] [$output getBBox]]
+        lappend taps [list $inst [arrival [$inst getName]/X] [$output getBBox] [$inst getName]]
         lappend pending [$output getNet]
       } elseif {![$master isBlock]} {
         set pin_arrival [arrival [$inst getName]/[[$iterm getMTerm] getName]]
         lappend registers [list [$iterm getBBox] $pin_arrival]
         if {[regexp $::early_register_pattern [string map {\\ {}} [$inst getName]]]} {
-          lappend early_registers [list $iterm [expr {$pin_arrival - $::early_skew}]]
+          lappend early_registers [list $iterm $pin_arrival]
+        } elseif {[dict exists $port_names [string map {\\ {}} [$inst getName]]]} {
+          lappend port_arrivals $pin_arrival
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+              dict lappend port_leaves [[$driver getInst] getName] $pin_arrival
+            }
+          }
         }
       }
     }
   }
 
-  # Sinks and their targets
-  set sinks {}
-  foreach iterm $::sram_clock_pins {
-    set box [$iterm getBBox]
-    set target [expr {[local_median $registers [$box xMin] [$box yMin] $radius] - $early}]
-    lappend sinks [list $iterm $target]
+  # Port registers on the ungated tree
+  # Their mean is the aim for the port registers' leaves and gates below. A leaf buffer whose port registers
+  # reach beyond port_window of it is tapped like the other sinks, so that they centre on the mean; its other
+  # registers move with it. Such a leaf, and any buffer below it, offers no tap, since that would close a loop. The crossbar selects have taps of their own
+  # and count for no leaf, so a leaf that only they load is left to lose its loads.
+  if {[llength $port_arrivals] == 0} {
+    utl::error FLW 519 "No port register of clk_core found on the ungated tree."
   }
-  foreach gate $gates {
-    set box [$gate getBBox]
-    set leaves {}
-    set pending [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $pending] > 0} {
-      set pending [lassign $pending net]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-          lappend pending [[$inst findITerm X] getNet]
-        } else {
-          lappend leaves [arrival [$inst getName]/[[$iterm getMTerm] getName]]
-        }
+  set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+  set port_sinks {}
+  dict for {leaf arrivals} $port_leaves {
+    set sorted [lsort -real $arrivals]
+    set low [expr {[lindex $sorted 0] - $port_mean}]
+    set high [expr {[lindex $sorted end] - $port_mean}]
+    if {$high <= $::port_window && $low >= -$::port_window} continue
+    set pin [[$block findInst $leaf] findITerm A]
+    lappend port_sinks [list $pin [expr {[arrival $leaf/A] - ($low + $high) / 2}]]
+  }
+  set moved_leaves [lmap sink $port_sinks {[[lindex $sink 0] getInst] getName}]
+  set below [dict create]
+  set pending [lmap sink $port_sinks {[[[lindex $sink 0] getInst] findITerm X] getNet}]
+  foreach name $moved_leaves {
+    dict set below $name 1
+  }
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        dict set below [$inst getName] 1
+        lappend pending [[$inst findITerm X] getNet]
       }
     }
-    set depth [expr {[median $leaves] - [arrival [$gate getName]/CLK]}]
-    set target [expr {[local_median $registers [$box xMin] [$box yMin] $radius] - $depth}]
-    lappend sinks [list [$gate findITerm CLK] $target]
+  }
+  set kept {}
+  foreach tap $taps {
+    if {![dict exists $below [lindex $tap 3]]} {
+      lappend kept $tap
+    }
+  }
+  set taps $kept
+  utl::info FLW 520 [format "%d port registers on the ungated tree, mean arrival %.3f ns; %d of their leaves tapped to centre them." \
+    [llength $port_arrivals] $port_mean [llength $port_sinks]]
+
+  # Sinks
+  # Each sink has a kind, and its target is worked out again before every pass, because each tap loads the
+  # tree and moves every later arrival (the mean of the port registers moved by 0.5 ns while the taps of one
+  # build went in).
+  set sinks {}
+  foreach iterm $::sram_clock_pins {
+    lappend sinks [list $iterm sram]
+  }
+  foreach gate $gates {
+    lappend sinks [list [$gate findITerm CLK] gate]
+  }
+  foreach sink $port_sinks {
+    lappend sinks [list [lindex $sink 0] leaf]
   }
   if {[llength $early_registers] != $::early_register_count} {
     utl::error FLW 516 "[llength $early_registers] crossbar select registers found on the ungated tree, $::early_register_count expected."
   }
-  set sinks [concat $sinks $early_registers [list $spine_sink]]
+  foreach entry $early_registers {
+    lappend sinks [list [lindex $entry 0] select]
+  }
+  lassign $spine_sink spine_pin spine_target
+  lappend sinks [list $spine_pin spine]
+  set register_median [median [lmap register $registers {lindex $register 1}]]
 
   # Taps
-  # The new buffer and its wire add 0.17 ns and 0.3 ns per mm at the slow corner (run 28: 0.17 ns at 103 um,
-  # 0.42 ns at 779 um), so the tap is sought that much before the target.
+  # A sink is fed through a tap of two buffers from the ungated tree buffer whose output arrival, with the
+  # tap's buffers and wire, comes nearest its target; nearer sources are preferred within 0.1 ns. The tap was
+  # first allowed 0.27 ns for its buffers and 0.3 ns per mm of wire (run 28: 0.17 ns at 103 um and 0.42 ns at
+  # 779 um for one buffer). Later passes take each sink's own buffer delays and wire rate from its last tap, and
+  # move the tap's root where the sink misses its target by more than 0.1 ns. A source takes new taps only
+  # while its net stays within the fanout limit of 8, since the cloning after this stage would add a level to
+  # it, and with three taps at most.
   set report [open $::report_dir/4_cts_taps.txt w]
-  puts $report [format "%-60s %8s %8s %8s" sink target tap_out distance]
+  puts $report [format "%-60s %4s %8s %8s %8s %8s" sink pass target before tap_out distance]
   set count 0
-  foreach sink $sinks {
-    lassign $sink iterm target
-    set box [$iterm getBBox]
-    set best ""
-    set best_cost Inf
+  set cells [dict create]
+  set aimed 0
+  for {set pass 0} {$pass <= 4} {incr pass} {
+    estimate_parasitics -placement
+    set taps [lmap tap $taps {lreplace $tap 1 1 [arrival "[lindex $tap 3]/X"]}]
+    set targets [sink_targets $sinks $port_names $register_median $spine_target $radius $early]
+    set moves 0
+    foreach sink $sinks target $targets {
+      lassign $sink iterm kind
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set box [$iterm getBBox]
+      set rate 0.3e-3
+      set local 0.17
+      set current ""
+      set reached ""
+      set root_delay 0.1
+      if {[dict exists $cells $name]} {
+        lassign [dict get $cells $name] root cell
+        set reached [arrival $name]
+        if {abs($reached - $target) <= 0.1} continue
+        set current [[$root findITerm A] getNet]
+        set root_box [[$root findITerm X] getBBox]
+        set distance [ord::dbu_to_microns [expr {abs([$root_box xMin] - [$box xMin]) + abs([$root_box yMin] - [$box yMin])}]]
+        set root_delay [expr {[arrival [$root getName]/X] - [arrival [$root getName]/A]}]
+        set wire [expr {[arrival [$cell getName]/A] - [arrival [$root getName]/X]}]
+        set local [expr {$reached - [arrival [$cell getName]/A]}]
+        if {$distance > 100} {
+          set rate [expr {max(0.1e-3, $wire / $distance)}]
+        }
+      }
+      set best ""
+      set best_cost Inf
+      foreach tap $taps {
+        lassign $tap inst value tap_box
+        set net [[$inst findITerm X] getNet]
+        if {$net ne $current && ([llength [$net getITerms]] > 8 || [tap_loads $net] >= 3)} continue
+        set distance [ord::dbu_to_microns [expr {abs([$tap_box xMin] - [$box xMin]) + abs([$tap_box yMin] - [$box yMin])}]]
+        set lateness [expr {$value + $root_delay + $local + $rate * $distance - $target}]
+        set cost [expr {$distance / 1000.0 + (abs($lateness) > 0.1 ? abs($lateness) * 10 : 0)}]
+        if {$cost < $best_cost} {
+          set best $tap
+          set best_cost $cost
+          set best_distance $distance
+        }
+      }
+      lassign $best inst value tap_box
+      set source_net [[$inst findITerm X] getNet]
+      if {$source_net eq $current} continue
+      if {![dict exists $cells $name]} {
+        # A tap is two buffers: a root beside the source, so that the source sees one buffer and not the long
+        # wire, and a buffer beside the sink, so that the long wire between them feeds a buffer and runs as a
+        # trunk on Metal4 and Metal5 at double width. Beside the tree buffer alone it left a long leaf on the
+        # lower layers, which gave order RAM 0's B_CLK 0.66 ns against the SRAM's 0.595 ns (run 28), and
+        # beside the sink alone its wire loaded the source, so that 69 taps moved the register tree 0.6 ns later.
+        set trunk_net [odb::dbNet_create $block "clk_core_tap_${count}_trunk"]
+        $trunk_net setSigType CLOCK
+        set tap_net [odb::dbNet_create $block "clk_core_tap_$count"]
+        $tap_net setSigType CLOCK
+        set root [odb::dbInst_create $block $buffer "clkbuf_tap_${count}_root"]
+        $root setLocation [$tap_box xMin] [$tap_box yMin]
+        $root setPlacementStatus PLACED
+        set cell [odb::dbInst_create $block $buffer "clkbuf_tap_$count"]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        [$root findITerm A] connect $source_net
+        [$root findITerm X] connect $trunk_net
+        [$cell findITerm A] connect $trunk_net
+        [$cell findITerm X] connect $tap_net
+        $iterm disconnect
+        $iterm connect $tap_net
+        dict set cells $name [list $root $cell]
+        incr count
+      } else {
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $source_net
+        $root setLocation [$tap_box xMin] [$tap_box yMin]
+        incr aimed
+      }
+      incr moves
+      puts $report [format "%-60s %4d %8.3f %8s %8.3f %8.1f" $name $pass $target \
+        [expr {$reached eq "" ? "-" : [format %.3f $reached]}] $value $best_distance]
+    }
+
+    # Tree buffers that carried the gates on the macro tree are left without loads, and so are those above a
+    # tapped leaf. They offer no tap from here on.
+    set removed [remove_unloaded_buffers]
+    set kept {}
     foreach tap $taps {
-      lassign $tap inst value tap_box
-      set distance [expr {abs([$tap_box xMin] - [$box xMin]) + abs([$tap_box yMin] - [$box yMin])}]
-      set lateness [expr {$value + 0.17 + 0.3e-3 * [ord::dbu_to_microns $distance] - $target}]
-      set cost [expr {[ord::dbu_to_microns $distance] / 1000.0 + (abs($lateness) > 0.125 ? abs($lateness) * 10 : 0)}]
-      if {$cost < $best_cost} {
-        set best $tap
-        set best_cost $cost
+      if {[lindex $tap 3] ni $removed} {
+        lappend kept $tap
       }
     }
-    lassign $best inst value tap_box
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set tap_net [odb::dbNet_create $block "clk_core_tap_$count"]
-    $tap_net setSigType CLOCK
-    # The tap buffer stands beside its sink, so a far tap's long wire feeds a buffer and runs as a trunk on
-    # Metal4 and Metal5 at double width. Beside the tree buffer it left a long leaf on the lower layers, which
-    # gave order RAM 0's B_CLK 0.66 ns against the SRAM's 0.595 ns (run 28).
-    set cell [odb::dbInst_create $block $buffer "clkbuf_tap_$count"]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect [[$inst findITerm X] getNet]
-    [$cell findITerm X] connect $tap_net
-    $iterm disconnect
-    $iterm connect $tap_net
-    puts $report [format "%-60s %8.3f %8.3f %8.1f" $name $target $value \
-      [ord::dbu_to_microns [expr {abs([$tap_box xMin] - [$box xMin]) + abs([$tap_box yMin] - [$box yMin])}]]]
-    incr count
+    set taps $kept
+    if {$moves == 0} break
   }
-  close $report
-
-  # Tree buffers that carried the gates on the macro tree are left without loads.
-  remove_unloaded_buffers
 
   # Arrivals reached
   estimate_parasitics -placement
-  set report [open $::report_dir/4_cts_taps.txt a]
+  set targets [sink_targets $sinks $port_names $register_median $spine_target $radius $early]
   puts $report "\n[format "%-60s %8s %8s" sink target arrival]"
-  foreach sink $sinks {
-    lassign $sink iterm target
+  set misses 0
+  foreach sink $sinks target $targets {
+    set iterm [lindex $sink 0]
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    puts $report [format "%-60s %8.3f %8.3f" $name $target [arrival $name]]
+    set reached [arrival $name]
+    if {abs($reached - $target) > 0.1} {
+      incr misses
+    }
+    puts $report [format "%-60s %8.3f %8.3f" $name $target $reached]
   }
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == vfe_slice"] -filter "name == clk_core"] {
-    puts $report [format "%-60s %8.3f %8.3f" [get_full_name $pin] $::slice_clock_target [arrival [get_full_name $pin]]]
+    puts $report [format "%-60s %8s %8.3f" [get_full_name $pin] - [arrival [get_full_name $pin]]]
   }
   close $report
-  utl::info FLW 512 "$count SRAM clock pins, clock gates, crossbar selects and the slice spine tapped from the tree, see $::report_dir/4_cts_taps.txt."
+  lassign [port_register_spread $port_names] spread_count mean low high
+  utl::info FLW 521 [format "%d port registers of clk_core after the taps: mean arrival %.3f ns, from %+.3f to %+.3f ns of it." \
+    $spread_count $mean $low $high]
+  utl::info FLW 512 "$count SRAM clock pins, clock gates, port-register leaves, crossbar selects and the slice spine tapped\
+    from the tree, $aimed taps moved in later passes, $misses more than 0.1 ns from their targets, see $::report_dir/4_cts_taps.txt."
+}
+
+# Tap buffers on a net
+proc tap_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_tap_* [[$iterm getInst] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Targets of the sinks on the tree as it stands
+# An SRAM is clocked 0.8 ns (early) before the median register within 400 um of it. A gate over port registers,
+# and a port-register leaf, centres its port registers on the mean of all port registers; another gate ends its
+# own subtree at the local median. A select is aimed early_skew before the local median or the port registers'
+# mean, whichever is earlier. The slice spine's root follows the median register by as much as that has moved
+# since the tree was built, so that the slices keep their place against the registers.
+proc sink_targets {sinks port_names register_median spine_target radius early} {
+  set block [ord::get_db_block]
+  set registers {}
+  set pending [list [$block findNet clk_core]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master findMTerm GCLK] ne "NULL"} continue
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {![$master isBlock] && ![string match RM_* [$master getName]]} {
+        lappend registers [list [$iterm getBBox] [arrival [$inst getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+  }
+  set shift [expr {[median [lmap register $registers {lindex $register 1}]] - $register_median}]
+  lassign [port_register_spread $port_names] count port_mean
+  set targets {}
+  foreach sink $sinks {
+    lassign $sink iterm kind
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set pin_arrival [arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+    switch $kind {
+      sram {
+        lappend targets [expr {[local_median $registers [$box xMin] [$box yMin] $radius] - $early}]
+      }
+      gate - leaf {
+        set output [$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "X"}]]
+        set under [lsort -real [port_register_arrivals [$output getNet] $port_names]]
+        if {[llength $under] > 0} {
+          lappend targets [expr {$pin_arrival + $port_mean - ([lindex $under 0] + [lindex $under end]) / 2}]
+        } else {
+          set leaves {}
+          set pending [list [$output getNet]]
+          while {[llength $pending] > 0} {
+            set pending [lassign $pending net]
+            foreach load [$net getITerms] {
+              if {![$load isInputSignal]} continue
+              set next [$load getInst]
+              if {[string match sg13g2_buf_* [[$next getMaster] getName]]} {
+                lappend pending [[$next findITerm X] getNet]
+              } else {
+                lappend leaves [arrival [$next getName]/[[$load getMTerm] getName]]
+              }
+            }
+          }
+          lappend targets [expr {[local_median $registers [$box xMin] [$box yMin] $radius] - ([median $leaves] - $pin_arrival)}]
+        }
+      }
+      select {
+        lappend targets [expr {min([local_median $registers [$box xMin] [$box yMin] $radius], $port_mean) - $::early_skew}]
+      }
+      spine {
+        lappend targets [expr {$spine_target + $shift}]
+      }
+    }
+  }
+  return $targets
 }
