@@ -184,9 +184,13 @@ proc centre {pins} {
 # registers takes its input from a pipeline register of its own channel or of the crossbar over a short path
 # with more than 6 ns to spare, so they are tapped from the tree early_skew ahead of their leaf, like the
 # SRAMs. The hold that this takes from their scan neighbours and the lane tags is repaired after the tree.
+# The slice's timing view reads these paths about 0.1 ns better than flat timing of both netlists: at 0.4 ns
+# early, channel 1's fourth column select launched 0.35 ns before the port registers' mean and still missed
+# its crossing into slice 0 by 0.052 ns in flat timing while the top's own timing met (run 41). They are aimed
+# 0.6 ns early. None of them is a port register, so port skew does not judge them.
 set ::early_register_pattern {^(u_chan[12]\.gen_column\[[0-9]+\]\.column_select|u_xbar\.gen_slice\[[0-9]+\]\.(channel|group\[[0-9]+\]))_reg$}
 set ::early_register_count 20
-set ::early_skew 0.4
+set ::early_skew 0.6
 
 # Port registers
 # The leaves and gates of the port registers are aimed at the port registers' mean when they reach beyond
