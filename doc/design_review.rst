@@ -376,8 +376,8 @@ data and scan enable free of scan, crossing and hold conflicts.
        only the kit's ``sg13g2_fill_*`` cells, and every other 20 um window of each row keeps its free
        sites as plain fill. Each level reports its decap at insertion and in the final database.
      - decap count and area at insertion and in the final database of both levels, and DRC at sign-off
-       (run 40: slice 7,138 cells at insertion and 7,064 in the final database; top 36,865 and 34,465,
-       after the antenna rounds cleared room for diodes)
+       (run 42, release 1.2: slice 7,138 cells at insertion and 7,064 in the final database; top 37,555
+       and 35,483, after the antenna rounds cleared room for diodes)
    * - B2
      - The byte-wide port takes the result wires out of the south strip, but its busiest cut keeps
        about 447 nets (136 of configuration, 311 mostly order RAM read data, run 36), which need
@@ -388,7 +388,7 @@ data and scan enable free of scan, crossing and hold conflicts.
        interface's core-reset and drain bounds, and are not part of this release.
      - global route of the top with a 124.74 um strip, no overflow (run 37); ``make strip-wires-top``
        on the routed top, busiest cut 369 nets in a 123.85 um strip, against 449 in release 1.1 (run 38),
-       and 365 nets (run 40)
+       and 365 nets (run 40, whose placement release 1.2 keeps)
    * - B3
      - A 150 um spare grid at the top gives about 135 groups (about 21,000 um2, some 7% of its own
        cells), while 1% of the cell area gives about 19. Counted in the utilization, the grid adds
@@ -396,7 +396,8 @@ data and scan enable free of scan, crossing and hold conflicts.
      - low
      - The slice has 25 groups on a 5 x 5 grid (about 150 um apart). The top has 25 groups, by count,
        in its bands of own logic. Utilization is reported with and without spares.
-     - ``make check-final-slice`` and ``make check-final-top`` (run 40): 25 whole groups each, every row
-       point of the slice within 158 um; at the top 592 um against 500 um, a listed miss; utilization
-       with and without spares in ``make check-top`` (run 40: 22.8% and 22.5%)
+     - ``make check-final-slice`` and ``make check-final-top`` (run 42, release 1.2): 25 whole groups
+       each, every row point of the slice within 158 um; at the top 592 um against 500 um, a listed
+       miss; utilization with and without spares in ``make check-top`` (run 40, whose placement release
+       1.2 keeps: 22.8% and 22.5%)
 

@@ -1,17 +1,20 @@
 Ortler-VFE integration notes
 ============================
 
-``vfe_top`` is a hard block of 3429.60 x 2196.18 um (run 24) that the chip places as one macro. It
+``vfe_top`` is a hard block of 3278.40 x 2116.80 um in release 1.2 (run 42; 3429.60 x 2196.18 um in
+releases 1.0 and 1.1) that the chip places as one macro. It
 contains 16 bank SRAMs, 2 order RAMs, four hardened ``vfe_slice`` blocks and its own logic, all on
 the core supply, and it uses Metal1 to TopMetal1 for its own wiring and TopMetal2 for its supply
 straps. This document gives what the chip needs to place, route, time and test it. Behaviour at the
 ports and the register map are in the document Ortler-VFE interface, and the reasons behind the
 timing budgets in the document Timing constraints.
 
-Every figure names the run that made it. Those of the routed block come from the build of release
-1.0 (run 30, commit 2c740af) unless they name run 33, the build of release 1.1 (commit acbff57),
-whose clock tree, grid and pins are those of run 30. The README's release table lists each release
-with its commit and build run.
+Every figure names the run that made it. The outline above and the clock insertion table come from
+the build of release 1.2 (run 42, commit 0a1542f). The other figures of the routed block come from
+the build of release 1.0 (run 30, commit 2c740af) unless they name run 33, the build of release 1.1
+(commit acbff57), whose clock tree, grid and pins are those of run 30; they were not taken again for
+release 1.2, whose outline, pins and grid differ, and ``make handoff`` on release 1.2's build gives
+its own. The README's release table lists each release with its commit and build run.
 
 Views
 -----
@@ -145,9 +148,10 @@ Clock insertion
 The core clock enters on the west edge and is spread by an H-tree over the top's registers and a
 balanced spine over the four slices' clock pins. The register tree is delayed so that the slices'
 flops, 1.29 to 1.69 ns behind their clock pin by the routed slice's aged view, meet the top's
-registers. The SRAM clock pins
-are tapped from the ungated tree 0.8 ns ahead of the median register within 400 um, and each clock
-gate is tapped where its subtree ends at the median of the registers around it. The chip only has to
+registers. The SRAM clock pins are tapped from the ungated tree 0.8 ns ahead of the median register
+within 400 um, each clock gate is tapped where its subtree ends at the median of the registers around
+it, or, over port registers, where those centre on the port registers' mean, and the crossbar selects
+0.6 ns early. Each tap is a buffer beside its source and one beside its sink. The chip only has to
 deliver each clock to its pin, and the insertion delays below are what its own tree must balance
 against.
 
@@ -157,37 +161,36 @@ against.
    * - clock pin
      - corner
      - mean arrival at the top's registers
-     - model's insertion, min and max
+     - model's insertion, min and max (rise)
    * - ``clk_core``
      - ``slow_1p08V_125C_aged``
-     - 3.065 ns
-     - 1.764 and 3.508 ns
+     - 2.851 ns
+     - 1.446 and 3.232 ns
    * - ``clk_core``
      - ``typ_1p20V_25C``
-     - 1.853 ns
-     - 1.053 and 2.132 ns
+     - 1.727 ns
+     - 0.864 and 2.054 ns
    * - ``clk_core``
      - ``fast_1p32V_m40C``
-     - 1.311 ns
-     - 0.745 and 1.535 ns
+     - 1.225 ns
+     - 0.611 and 1.512 ns
    * - ``clk_ahb``
      - ``slow_1p08V_125C_aged``
-     - 1.525 ns
-     - 0.962 and 1.475 ns
+     - 1.458 ns
+     - 0.718 and 1.473 ns
    * - ``clk_ahb``
      - ``typ_1p20V_25C``
-     - 0.887 ns
-     - 0.574 and 0.878 ns
+     - 0.846 ns
+     - 0.423 and 0.873 ns
    * - ``clk_ahb``
      - ``fast_1p32V_m40C``
-     - 0.591 ns
-     - 0.412 and 0.602 ns
+     - 0.565 ns
+     - 0.299 and 0.595 ns
 
-The figures come from the build of release 1.0 (run 30): the means from the top's sign-off, and
-the insertions from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the hand-off
-Liberty, which ``make handoff`` also prints in its model check. The earliest ``clk_core`` pins are
-the bank SRAMs' clocks, tapped 0.8 ns ahead of their neighbours, and the four slices' clock pins are
-reached at about 1.4 ns at the slow corner through a balanced spine of their own.
+The figures come from the build of release 1.2 (run 42): the means from the top's sign-off, and
+the insertions from the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+hand-off Liberty, which ``make handoff`` also prints in its model check. The earliest ``clk_core``
+pins are the bank SRAMs' clocks, tapped 0.8 ns ahead of their neighbours.
 
 Port budgets
 ------------
@@ -370,8 +373,8 @@ Configuration update. The chip's address map must give the block a 4 KB aligned 
 Known misses
 ------------
 
-The slice is signed off. The top is not: at the build of release 1.1 (run 33, commit acbff57) its
-sign-off is SIGNOFF OPEN, and the following are open:
+The slice is signed off. The top is not: at the build of release 1.2 (run 42, commit 0a1542f), as at
+release 1.1's (run 33, commit acbff57), its sign-off is SIGNOFF OPEN, and the following are open:
 
 .. list-table::
    :header-rows: 1
@@ -380,11 +383,14 @@ sign-off is SIGNOFF OPEN, and the following are open:
      - figure
      - source
    * - die area
-     - 7.53 mm2 against 6.5 mm2, also after a smaller slice was tried
-     - run 25, run 33, run 36
+     - 6.94 mm2 (release 1.2; 7.53 mm2 in release 1.1) against 6.5 mm2
+     - run 25, run 33, run 42
    * - own-logic utilization
-     - 19.3% of the free rows against 50%
-     - run 24
+     - 22.8% of the free rows against 50% (release 1.2; 19.3% in release 1.1)
+     - run 24, run 40
+   * - spare groups' reach
+     - 592 um from a row point of the south strip to its nearest group, against 500 um (release 1.2)
+     - run 42
    * - output hold in the timing models
      - optimistic, see Timing model
      - model check

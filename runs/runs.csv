@@ -73,3 +73,7 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 40_release_1_2_build,2026-12-23,9a3c437,vfe_slice,signoff,0.716,0.000,0.047,0,0,360233,make signoff from a fresh clone (98 min); SIGNOFF PASS (29) and with --release (30); byte for byte run 38's slice; decap 7138 at insertion and 7064 final
 40_release_1_2_build,2026-12-23,9a3c437,vfe_top,signoff,0.074,0.000,0.031,0,0,398348,SIGNOFF FAIL on clocks: port skew 0.813 ns (vector output gate tapped 1.4 mm away and 0.74 ns late); 29 checks pass; die area open; electrical passes; flat crossing -0.068 ns; drop of both levels 2.43 and 2.67 mV; decap 36865 and 34465
 40_release_1_2_build,2026-12-23,6f5d2c8,vfe_top,signoff (clocks slack electrical),0.046,0.000,0.033,0,,,iteration on branch tap-reaim: second aim of late clock taps; port skew 0.599 ns (vec_valid_reg); flat crossing -0.070 ns; not taken onto main
+41_clock_wire_model_and_two_buffer_taps,2026-12-23,555fa5d,vfe_top,signoff (clocks slack electrical),0.055,0.000,0.033,0,,,iteration from run 40's placed top: routed clock wire estimate after the tree and two-buffer taps; port skew 0.325 ns; flat crossing -0.052 ns
+41_clock_wire_model_and_two_buffer_taps,2026-12-23,0a1542f,vfe_top,signoff (clocks slack electrical),0.150,0.000,0.031,0,,,second iteration with selects 0.6 ns early; port skew 0.362 ns; flat crossing +0.004 ns; stage reports equal to run 42's
+42_release_1_2_build,2026-12-23,0a1542f,vfe_slice,signoff,0.716,0.000,0.047,0,0,360233,make signoff from a fresh clone (94 min); SIGNOFF PASS (29) and with --release (30); byte for byte run 40's slice
+42_release_1_2_build,2026-12-23,0a1542f,vfe_top,signoff,0.150,0.000,0.031,0,0,383029,release 1.2: SIGNOFF OPEN on the die-area goal alone (30 checks pass); port skew 0.362 ns; flat crossing +0.004 ns; drop of both levels 2.41 and 2.70 mV; decap 37555 and 35483
