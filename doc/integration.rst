@@ -9,8 +9,8 @@ straps. This document gives what the chip needs to place, route, time and test i
 ports and the register map are in the document Ortler-VFE interface, and the reasons behind the
 timing budgets in the document Timing constraints.
 
-Every figure names the run that made it. The outline above and the clock insertion table come from
-the build of release 1.2 (run 42, commit 0a1542f). The other figures of the routed block come from
+Every figure names the run that made it. The outline above, the clock insertion table and the known
+misses come from the build of release 1.2 (run 42, commit 0a1542f) and the checks on it (run 43). The other figures of the routed block come from
 the build of release 1.0 (run 30, commit 2c740af) unless they name run 33, the build of release 1.1
 (commit acbff57), whose clock tree, grid and pins are those of run 30; they were not taken again for
 release 1.2, whose outline, pins and grid differ, and ``make handoff`` on release 1.2's build gives
@@ -394,11 +394,17 @@ release 1.1's (run 33, commit acbff57), its sign-off is SIGNOFF OPEN, and the fo
    * - output hold in the timing models
      - optimistic, see Timing model
      - model check
+   * - antennas, with diodes as the only protection
+     - cumulative ratios of 260 and 208 against 200 on two nets from repair buffers to SRAM inputs
+       (``B_ADDR[2]`` of the banks in rows 0 and 1 of column 0, ``A_DIN[27]`` of order RAM 0); the kit's
+       deck and sign-off pass both, counting the driver's diffusion
+     - run 43
 
-Setup (+0.078 ns) and hold (+0.033 ns at fast) are met at every corner and mode, every electrical
+Setup (+0.150 ns) and hold (+0.031 ns at fast) are met at every corner and mode, every electrical
 and clock check passes, DRC and LVS of the top are clean, flat timing with the slices' netlists meets
 every endpoint, and every clock trunk of both levels runs on Metal4 and Metal5 at double width and
-spacing (run 33). The static drop of the top is 2.18 mV on VDD, and 3.14 mV with the slice's.
+spacing (run 42). The static drop of the top is 1.69 mV on VDD and 1.98 mV on VSS, and 2.41 mV and
+2.70 mV with the slice's (run 42).
 
 Sources of the figures
 ----------------------

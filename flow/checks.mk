@@ -4,7 +4,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 CHECKS_DIR := $(BUILD)/checks
 ir_reports := $(SIGNOFF_DIR)/vfe_slice/report.json $(SIGNOFF_DIR)/vfe_top/report.json
 flat_corners := slow_1p08V_125C_aged fast_1p32V_m40C
-.PHONY: ir-total ir-total-fault flat-timing flat-timing-hold-slow flat-timing-fault ir-estimate-top check-rail-vias-top check-rail-vias-fault-top
+.PHONY: antenna-strict-top ir-total ir-total-fault flat-timing flat-timing-hold-slow flat-timing-fault ir-estimate-top check-rail-vias-top check-rail-vias-fault-top
 
 # Floorplan targets on the routed block
 # The report stays on failure, and the .ok stamp marks a pass.
@@ -26,6 +26,15 @@ check-final-fault-%: $(BUILD)/vfe_%/6_final.odb scripts/check_floorplan.tcl test
 	    { echo "check_floorplan missed the $$target fault"; exit 1; }; \
 	done
 	@echo "check_floorplan caught every planted fault in the routed vfe_$*"
+
+# Antenna ratios of the routed top with its slices, protection counted from antenna diodes alone
+# The kit's deck counts any diffusion on a net as protection, even a driver that only a higher metal joins, and
+# sign-off's antenna check passes such nets too. The script runs a copy of that deck, written under build/,
+# without that allowance.
+antenna-strict-top: $(BUILD)/vfe_top/6_final.gds scripts/antenna_strict.py
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(PYTHON) scripts/antenna_strict.py $< vfe_top $(CHECKS_DIR)/antenna_strict | \
+	  tee $(CHECKS_DIR)/antenna_strict_top.txt
 
 # Static IR drop of both levels per rail
 # Each level's share is judged by sign-off, and their sum here, from the reports of whole runs at both levels.

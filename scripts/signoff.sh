@@ -66,7 +66,7 @@ wait $slice_checks
 cat $release/slice_checks.log
 if grep -q '^FAIL top_layout' $results; then
   for name in top_release trunks_top trunks_faults_top targets_top scan_shift_top four_state_top flat_timing ir_total \
-      rail_vias handoff top_signoff targets_faults scan_shift_faults four_state_faults flat_timing_faults \
+      rail_vias antenna_strict handoff top_signoff targets_faults scan_shift_faults four_state_faults flat_timing_faults \
       ir_total_faults rail_vias_faults lock; do
     echo "FAIL $name 0 not run: no routed top" >> $results
   done
@@ -82,6 +82,7 @@ fi
     --out build/signoff-release/vfe_top
   own_checks top $half
   step rail_vias make check-rail-vias-top NUM_THREADS=$half
+  step antenna_strict make antenna-strict-top
   step handoff make handoff NUM_THREADS=$half
 ) > $release/top_checks.log 2>&1 &
 top_checks=$!

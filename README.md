@@ -114,6 +114,7 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 54 ps at typical | run 42 |
 | clock skew at port registers | 0.5 ns | 0.362 ns (slow), 0.259 ns (typical), 0.206 ns (fast) for `clk_core`; 0.409 ns (slow) for `clk_ahb` | run 42 |
 | DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 42 |
+| antennas with diodes as the only protection | the kit's limits | **2 nets over**: cumulative ratios 260 and 208 against 200, at SRAM inputs | `make antenna-strict-top`, run 43 |
 | equivalence, gate-level simulation, crossings | pass | pass | run 42 |
 | slices signed off (levels) | the slice's whole run passes | pass | run 42 |
 | static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.165% (1.98 mV); with the slice 2.41 mV VDD, 2.70 mV VSS | run 42, `make ir-total` |
@@ -140,7 +141,10 @@ met, its outline at 6.94 mm2 with no overflow, electrical targets, setup and hol
 trunks, scan and hand-off views; the merge of the area recovery, with the bench, coverage and mutants
 at both levels; spare groups and decap at both levels with their counts; the specification, model,
 bench and review tables (C1 to C5, D1 to D7, A1 to A4, B1 to B3); the outline study (run 25); the
-area recovery (runs 36 and 37); the routed-database ECO stage; and CI.
+area recovery (runs 36 and 37); the routed-database ECO stage; and CI. With run 42's figures in
+`runs/signoff.csv`, the top's release run on run 42's build fails on the die-area goal alone, and the
+change in endpoints under the exceptions since run 40 is traced to an antenna diode on the core reset
+net (run 43).
 
 Open, each with a row in `signoff/pending`:
 
@@ -149,16 +153,17 @@ Open, each with a row in `signoff/pending`:
 * The top's own logic fills 22.8% of its free rows against 50%, for the same reason.
 * The top's spare groups leave a point of the south strip 592 um from the nearest group, against the
   floorplan check's 500 um (run 42).
+* Two nets of the top, each a long wire from a repair buffer to SRAM inputs, reach cumulative antenna
+  ratios of 260 and 208 against the kit's 200 when only antenna diodes count as protection (`make
+  antenna-strict-top`, run 43). Sign-off's antenna check passes them, because it counts the driver's
+  diffusion, which only a higher metal joins. A diode beside each of those pins needs the top routed
+  again.
 
 Open without a row:
 
 * Flat timing meets its closest crossing, from channel 1's third column select into slice 0's lane
   inputs, by 4 ps (run 42). The slice's timing view reads these paths about 0.1 ns better than flat
   timing (run 41), so the top's own timing, which meets them at +0.150 ns, does not guard them.
-* The release run's `record` check failed on two figures against run 40's record besides the
-  die-area goal: the top's cell area (383,029 against 398,348 um2) and the endpoints under the ten
-  exceptions (2,090 against 2,092; timed endpoints 16,141 against 16,142). What removed the two
-  endpoints was not traced. `runs/signoff.csv` now holds run 42's figures.
 * The tree stage leaves some sinks more than 0.1 ns from their targets by its own estimate (35 of 69
   in run 42, most of them SRAMs early), and its estimate put single port registers up to 0.18 ns
   from their routed arrivals about the mean on the build it was fitted to (run 41).
@@ -233,6 +238,7 @@ Other targets:
 | `make final-top views-top` | the routed top with the slices' GDS merged in, and its LEF abstract and Liberty views, one corner a session |
 | `make eco-slice`, `make eco-top` | the timing ECO on the routed database (`5_3_eco.odb`), a copy when nothing fails |
 | `make handoff` | the hand-off views in `build/handoff/`: the top's abstract LEF, its Liberty at each corner, the netlists and per-corner SPEF of both levels, the stand-alone SDC of both modes, the slice's views, and their own checks with a planted fault each |
+| `make antenna-strict-top` | the kit's antenna deck on the routed top's GDS, with only antenna diodes counted as protection |
 | `make check-rail-vias-top` | the longest stretch of every Metal1 rail without a via, against 45 um |
 | `make check-slice`, `make check-top` | floorplan and scan targets on the placed block |
 | `make area-slice` | the placed slice's cell area by unit, split into flops, clock gates, logic and repair buffers |
