@@ -78,3 +78,5 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 42_release_1_2_build,2026-12-23,0a1542f,vfe_slice,signoff,0.716,0.000,0.047,0,0,360233,make signoff from a fresh clone (94 min); SIGNOFF PASS (29) and with --release (30); byte for byte run 40's slice
 42_release_1_2_build,2026-12-23,0a1542f,vfe_top,signoff,0.150,0.000,0.031,0,0,383029,release 1.2: SIGNOFF OPEN on the die-area goal alone (30 checks pass); port skew 0.362 ns; flat crossing +0.004 ns; drop of both levels 2.41 and 2.70 mV; decap 37555 and 35483
 43_release_run_and_strict_antennas,2026-12-23,7eb69ce,vfe_top,signoff --release on run 42's build,0.150,0.000,0.031,0,0,383029,record passes with run 42's figures and only the die-area goal fails; excepted endpoints traced to a reset-net diode of run 40; strict antenna deck: 2 nets over (260 and 208 against 200)
+44_release_1_2_rebuild,2026-12-23,5c743ca,vfe_slice,signoff,0.716,0.000,0.047,0,0,360233,make signoff from a fresh clone (103 min); GDS byte for byte run 42's; SIGNOFF PASS (29) and with --release (30)
+44_release_1_2_rebuild,2026-12-23,5c743ca,vfe_top,signoff,0.150,0.000,0.031,0,0,383029,GDS byte for byte run 42's; SIGNOFF OPEN on the die-area goal; release run fails on goals alone; antenna step failed on a relative report path (fixed after)

@@ -70,6 +70,9 @@ def main():
 
     if not os.path.isfile(args.gds):
         fail(f"no GDS at {args.gds}")
+    # The deck reads a relative report path from the layout's folder, so every path is made absolute.
+    args.gds = os.path.abspath(args.gds)
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     kit_deck = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc")
     deck = os.path.join(args.work, "antenna_strict.drc")

@@ -144,7 +144,8 @@ bench and review tables (C1 to C5, D1 to D7, A1 to A4, B1 to B3); the outline st
 area recovery (runs 36 and 37); the routed-database ECO stage; and CI. With run 42's figures in
 `runs/signoff.csv`, the top's release run on run 42's build fails on the die-area goal alone, and the
 change in endpoints under the exceptions since run 40 is traced to an antenna diode on the core reset
-net (run 43).
+net (run 43). The rebuild of run 44 gives the same layouts and figures, and its release run fails on
+the die-area goal alone.
 
 Open, each with a row in `signoff/pending`:
 
@@ -188,7 +189,7 @@ A release is named by its commit, and its figures come from a clean build of tha
 |---|---|---|---|---|
 | 1.0 | 2c740af | run 30 | SIGNOFF PASS | FAIL, 28 checks pass (SRAM pin capacitance, port skew, typical clock slew, die-area goal) |
 | 1.1 | acbff57 | run 33, repeated at e2f610b by run 34 and at 781138f by run 35 | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open |
-| 1.2 | 0a1542f | run 42, from a fresh clone | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open; flat timing met |
+| 1.2 | 0a1542f | run 42, from a fresh clone, repeated at 5c743ca by run 44 (both GDS byte for byte) | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open; flat timing met |
 
 An earlier build of release 1.2's design at 9a3c437 (run 40) failed the top's port skew and one flat
 crossing; it is not a release.
@@ -227,7 +228,7 @@ views and ends with `signoff lock` (`scripts/signoff.sh`). It ends with `N passe
 is a figure of the run and the machine, not of the block. At eight threads run 34 took 62 minutes,
 run 35 took 76 minutes on another machine (top layout 32, top sign-off 30), and a rebuild at 781138f on
 a third machine of 15 cores took 142 minutes (top layout 60, top sign-off 54). Run 40 took 98 minutes
-(top layout 57, top sign-off 21), and run 42 took 94.
+(top layout 57, top sign-off 21), run 42 took 94, and run 44, with the antenna step, 103.
 
 Other targets:
 
