@@ -401,3 +401,69 @@ data and scan enable free of scan, crossing and hold conflicts.
        miss; utilization with and without spares in ``make check-top`` (run 40, whose placement release
        1.2 keeps: 22.8% and 22.5%)
 
+
+Review of release 1.3
+---------------------
+
+The plan for release 1.3 (a metal-only ECO on release 1.2 that answers writes to the read-only
+registers with ERROR, raises ``ID`` to revision 0x02 and repairs the two nets of the strict antenna
+check) had a review pass of its own, given the requirements, the plan, the release 1.2 records, the
+register file's RTL, the testbench and the spare groups. It found the address-phase decode sound: ORed
+into the illegal-transfer term, it gives the two-cycle ERROR back to back with legal transfers and in
+the first cycle after the AHB reset, because the taken transfer already includes ``ahb_hready``, and
+it needs no flop. It also found the jumper rule consistent with the strict deck, and the ECO's limits
+file equal to the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The testbench's ``MAGIC`` is both the expected ``ID`` and the header of the locked configuration
+       file. Set to 0x56464502, every run stops on the header check. Left alone, every ``ID`` read
+       fails.
+     - high
+     - The patched testbench takes a constant of its own for the expected ``ID`` and keeps ``MAGIC`` as
+       the header. The case files are unchanged.
+     - every run of the patched testbench, in sign-off (``bench`` 16 of 16, ``gatesim`` 24 of 24) and
+       in CI; on release 1.2's RTL every run fails on the ``ID`` read in the first cycle after the AHB
+       reset
+   * - E2
+     - ``ID`` enters ``ahb_hrdata`` in the AND-OR after the read-select registers, in no register's
+       input cone. Mapping only register cones leaves ``ID`` at 0x56464501, and ``equiv`` and ``rtl``
+       fail on ``ahb_hrdata[1:0]``.
+     - high
+     - The difference is taken in the cones of the changed registers and of the changed outputs. Bit 0
+       loses the ``ID`` term (a21oi ``_06429_`` input B1 tied low) and bit 1 gains it (spare
+       multiplexer on input C of its NAND4).
+     - ``make`` of ``build/eco1/vfe_top/reports/register_file_difference.txt``, and ``equiv`` and ``rtl``
+       in the ECO's sign-off
+   * - E3
+     - The term added to ``ahb_hrdata[1]`` sits on the AHB port's tightest kind of path. A hop out to
+       a single-strength gate and back adds about 0.7 to 1.2 ns at the aged corner.
+     - high
+     - Release 1.2's slack was read on each input before mapping: 1.97 ns at the port and 3.47 ns on
+       input C of the last NAND4, where the term goes through the nearest group.
+     - ``make eco-paths`` (input C 2.84 ns after the ECO) and ``slack`` in the ECO's sign-off
+   * - E4
+     - The group's buffer and inverters sit at the far end of the hops, so drivers sized for one flop
+       drive the long wires. A ``nor2_1`` or ``a21oi_1`` reaches 1.2 ns of slew at about 85 fF.
+     - medium
+     - Group 23 is the nearest, with hops of 142 to 318 um. Bringing the NOR4's output to it gave
+       1.203 ns of slew (run 46), so the decode enters the NOR4 at its input D instead, and every hop
+       is driven by an inverter, a buffer, a NOR2 or an AOI21.
+     - ``make eco-paths`` (largest slew 0.80 ns) and ``electrical`` in the ECO's sign-off
+   * - E5
+     - With the specification change only in a patch under ``build/``, the committed specification
+       would promise OKAY where release 1.3 answers ERROR, and the ECO's targets would exist only in
+       the build.
+     - medium
+     - The specification on main describes release 1.3's registers and responses, says what release
+       1.2 did, and gives the ECO's targets. Only the RTL and testbench change is in ``eco/``.
+     - the interface's register table and AHB-Lite section, and the plan's section on release 1.3,
+       against the run record of the release

@@ -229,11 +229,18 @@ when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1 (NONSEQ or SEQ). I
 zero-wait OKAY response. A transfer with ``ahb_hsize`` other than 3'b010 (word) or with
 ``ahb_haddr[1:0]`` not zero gets the two-cycle ERROR response: ``ahb_hreadyout`` = 0 with
 ``ahb_hresp`` = 1 in the first data-phase cycle, then ``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1.
-Such a write changes nothing. Every other transfer completes with no wait state and OKAY.
+So does a write to one of the read-only registers ``ID``, ``TILES`` and ``PARITY_COUNT``. Such a
+write changes nothing. Every other transfer completes with no wait state and OKAY.
 
 A write takes effect at the end of its data phase, so a read of the same register in the next
-transfer returns the new value. Word offsets that are not listed below read 0 and ignore writes, and
-so do writes to read-only registers. Reserved bits read 0.
+transfer returns the new value. Word offsets that are not listed below read 0 and ignore writes with
+OKAY. Reserved bits read 0.
+
+Release 1.2 answered a word write to a read-only register with OKAY and ignored it, and its ``ID``
+read 0x56464501. Release 1.3 is the metal-only change that makes such a write an ERROR and raises the
+revision in ``ID``. The read-only write is decoded in the address phase with the size and alignment
+checks, so its response has the same timing as theirs, back to back with legal transfers and in the
+first cycle after ``rst_ahb_n`` rises.
 
 While ``rst_ahb_n`` is 0, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and transfers are ignored. A
 transfer whose address phase is in the first ``clk_ahb`` cycle after ``rst_ahb_n`` rises is served
@@ -253,8 +260,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x56464501
-     - identifier
+     - 0x56464502
+     - identifier, [7:0] the design's revision, raised by every metal revision (0x01 in release 1.2)
    * - 0x004
      - ``CTRL``
      - RW

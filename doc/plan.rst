@@ -982,6 +982,139 @@ a trunk branch north or south over a bank on TopMetal1 (run 31). Such a trunk is
 more before its detailed route, alone and with Metal5 as the highest layer, so that it leaves the bank
 field through a column gap or a channel on Metal4.
 
+Release 1.3: metal-only ECO
+---------------------------
+
+Release 1.3 changes the register file on release 1.2's routed top with wires and vias alone. Every
+cell of release 1.2 stays where it is, spares, fill and decap included, and the slice is release 1.2's.
+A word write to ``ID``, ``TILES`` or ``PARITY_COUNT`` now gets the two-cycle ERROR response, and ``ID``
+reads revision 0x02 (see the interface's register table). The same change repairs the two nets that
+the strict antenna check lists on release 1.2.
+
+Release 1.2's RTL, testbench and scripts stay as they are, so ``make`` still rebuilds its databases.
+The ECO is built on top of them:
+
+- ``eco/release_1_3.patch`` changes ``vfe_ahb_regs.sv`` and the testbench. Make applies it to a copy
+  in ``build/eco1/src``, and the ECO's design, ``designs/vfe_top_eco1.json``, names that copy.
+- ``eco/release_1_2.sha256`` holds the checksums of both GDS files of the rebuilt base. The ECO stage
+  starts only when the rebuilt files match them.
+- The patched RTL is synthesized as release 1.2 was (``build/eco1/vfe_top/1_synth.v``), and this netlist
+  is what the ECO's equivalence check compares with. ``scripts/eco_difference.tcl`` compares the two
+  versions of the register file point by point. Only the illegal-transfer term and read data bits 1
+  and 0 differ, so the mapping must cover the input cones of ``access_valid``, the two ERROR response
+  registers and ``ahb_hrdata[1:0]``.
+- ``flow/stages/metal_eco.tcl`` reads release 1.2's final database and makes the connections that
+  ``flow/vfe_top/eco1_mapping.tcl`` lists, pin by pin. It then holds every other routed net as special
+  wires, the way the clock trunks are held in the detailed route, routes the changed nets, and writes
+  ``5_3_eco.odb``. The top's own final stage extracts it and writes its DEF, netlist and GDS. The stage
+  stops if a cell was added, moved, resized or removed, or if the router leaves a violation.
+
+Mapping
+~~~~~~~
+
+All gates come from spare group 23 at (2563, 121) um, the group nearest the register file. The
+address decode sits 160 to 180 um from it, and the size and alignment logic and the ``ahb_hwrite``
+buffer at the south edge about 300 um away. The next group (group 3) is 340 um from the decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare instance
+     - function
+     - inputs
+     - output
+   * - ``spare_23_nor2``
+     - no match of TILES or PARITY_COUNT
+     - ``_00014_`` and ``_00015_``, the D inputs of ``read_select[8]`` and ``[9]``
+     - ``eco_tiles_or_parity_n``
+   * - ``spare_23_inv_b``
+     - TILES or PARITY_COUNT
+     - ``eco_tiles_or_parity_n``
+     - ``eco_tiles_or_parity``
+   * - ``spare_23_xor2``
+     - read-only word (the three compares are exclusive, so XOR is their OR)
+     - ``_00006_`` (D of ``read_select[0]``), ``eco_tiles_or_parity``
+     - ``eco_read_only_word``
+   * - ``spare_23_nand2``
+     - not a read-only write
+     - ``net6852`` (``ahb_hwrite`` after its input buffer), ``eco_read_only_word``
+     - ``eco_read_only_write_n``
+   * - ``spare_23_inv_a``
+     - word size
+     - ``_00924_``, formerly input D of the size and alignment NOR4 ``_05334_``
+     - ``eco_word_size``
+   * - ``spare_23_aoi21``
+     - not word size, or a read-only write (B1 stays on its tie-low net)
+     - ``eco_word_size``, ``eco_read_only_write_n``
+     - ``eco_illegal_size_or_write``, to ``_05334_`` input D
+   * - ``spare_23_mux2``
+     - ``ID`` bit 1 into ``ahb_hrdata[1]`` (A1 stays on its tie-low net)
+     - A0 ``_04084_``, S ``read_select[0]``
+     - ``eco_id_bit_1``, to input C of NAND4 ``_09133_``
+   * - (none)
+     - ``ID`` bit 0 out of ``ahb_hrdata[0]``
+     - input B1 of a21oi ``_06429_`` moves from ``net10179`` to ``spare_23_tie_low_2_net``
+     -
+
+``spare_23_buf`` and ``spare_23_flop`` stay unused. The decode enters the existing NOR4 through its
+input D rather than by bringing its output to the group, because that output drives the 290 um hop
+from a weak NOR4: at 1.203 ns of slew against 1.2 ns (run 46). The ``ID`` term goes on input C of the
+NAND4 in front of ``ahb_hrdata[1]``, which had 3.47 ns of setup slack in release 1.2 against 1.97 ns
+on input A. The port itself had 1.97 ns, far more than the earlier layouts, so the ID change needed no
+base-layer build.
+
+The router could reach the output pin of ``spare_23_xor2`` only after ``net9827`` (a vector output
+data bit) gave up its Metal2 wire over that pin, so that net is the one held net that is routed again.
+
+Antenna jumpers
+~~~~~~~~~~~~~~~
+
+``net12329`` and ``net12429`` are routed again from their repair buffers, on guides that the ECO stage
+draws by hand: a via stack at the driver up to Metal5, a Metal5 run along the driver's row to the
+column of each SRAM pin, and a TopMetal1 run down that column to a via stack on the pin. A pin thus
+meets the long wire only at TopMetal1, where the driver has already joined it, so each step of the
+kit's cumulative ratio sees the driver's diffusion on the long wire.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's own targets are measured by the project's scripts, and its sign-off is
+``signoff/vfe_top_eco1.toml``, which includes the top's locked limits under the ECO's name and a
+``[frozen]`` table on release 1.2's final database that keeps base layers, placement, pins, pin order,
+outline and ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - check
+   * - cells added, removed, moved, resized
+     - 0
+     - ``frozen`` in sign-off, ``make eco-targets``, and the ECO stage itself
+   * - spare cells used
+     - named spares of one group, each hop under about 300 um
+     - ``make eco-targets``
+   * - nets rerouted and wire added
+     - the mapped nets, the jumper nets and any cleared neighbour, listed by name
+     - ``make eco-targets``, ``reports/5_3_eco_nets.txt``
+   * - setup, hold and slew of every load on a rerouted net
+     - setup at the aged slow corner and hold at the fast corner not negative, slew at most 1.2 ns
+     - ``make eco-paths``, and ``slack`` and ``electrical`` in sign-off
+   * - strict antenna ratios of every net of the ECO's top
+     - no gate over the kit's cumulative ratio of 200
+     - ``make eco-checks`` (``antenna-strict-top`` on the ECO's GDS)
+   * - flat timing with the four slices, the drop of both levels, scan shift and four-state simulation
+       on the ECO netlist, the hand-off views and their checks
+     - as for release 1.2
+     - ``make eco-checks``
+   * - sign-off
+     - OPEN on the die-area goal alone, with ``frozen``, ``equiv``, ``rtl`` and the patched testbench
+       passing
+     - ``signoff run signoff/vfe_top_eco1.toml``
+
+The measured figures are in the README and in the run record of the release.
+
 Sizes and margins
 -----------------
 

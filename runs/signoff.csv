@@ -26,3 +26,17 @@ vfe_top,setup_slack_ns,0.150375
 vfe_top,synth_cells,8528
 vfe_top,timed_endpoints,16141
 vfe_top,wire_length_um,2.93835e+06
+vfe_top_eco1,bench_cycles_per_vector,16
+vfe_top_eco1,cell_area_um2,383029
+vfe_top_eco1,core_area_um2,6.82315e+06
+vfe_top_eco1,die_area_um2,6.93972e+06
+vfe_top_eco1,excepted_endpoints,2090
+vfe_top_eco1,exceptions,10
+vfe_top_eco1,hold_slack_ns,0.030926
+vfe_top_eco1,max_delays_ns,18.68
+vfe_top_eco1,period_ns,8.68
+vfe_top_eco1,power_mw,136.649
+vfe_top_eco1,setup_slack_ns,0.142214
+vfe_top_eco1,synth_cells,8553
+vfe_top_eco1,timed_endpoints,16141
+vfe_top_eco1,wire_length_um,2.9402e+06

@@ -3,8 +3,8 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: $0 vfe_slice|vfe_top [--build DIR] [--netlist FILE] [--slice-netlist FILE] [--out DIR]"
-  echo "       [--only rtl|netlist] [--tie-reset PORT]"
+  echo "usage: $0 vfe_slice|vfe_top [--build DIR] [--design FILE] [--netlist FILE] [--slice-netlist FILE]"
+  echo "       [--out DIR] [--only rtl|netlist] [--tie-reset PORT]"
   exit 2
 }
 
@@ -18,6 +18,7 @@ level=${1:-}
 [[ $level == vfe_slice || $level == vfe_top ]] || usage
 shift
 build=${BUILD:-build}
+design=""
 netlist=""
 slice_netlist=""
 out=""
@@ -26,6 +27,7 @@ tie_reset=""
 while [[ $# -gt 0 ]]; do
   case $1 in
     --build) build=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --slice-netlist) slice_netlist=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
@@ -34,6 +36,7 @@ while [[ $# -gt 0 ]]; do
     *) usage ;;
   esac
 done
+design=${design:-$root/designs/$level.json}
 netlist=${netlist:-$build/$level/6_final.v}
 slice_netlist=${slice_netlist:-$build/vfe_slice/6_final.v}
 out=${out:-$build/sim/four_state_$level}
@@ -95,7 +98,7 @@ results=()
 # multiplexers of that form pass an X select on as X, where an if statement in the RTL would take the else branch.
 if [[ $only != netlist ]]; then
   rtl_files=$("$python" -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-    "$root/designs/$level.json") || fail "cannot read designs/$level.json"
+    "$design") || fail "cannot read $design"
   elaborate="read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
   for size in 512x32 256x32; do
     elaborate+="; read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_${size}_c2_bm_bist_typ_1p20V_25C.lib"
@@ -104,7 +107,7 @@ if [[ $only != netlist ]]; then
   elaborate+="; write_verilog -noattr $out/${level}_rtl.v"
   (cd "$root" && yosys -q -l "$out/rtl_elaborate.log" -p "$elaborate") > /dev/null 2>&1 ||
     fail "yosys could not elaborate the RTL, see $out/rtl_elaborate.log"
-  echo "== $level RTL"
+  echo "== $level RTL from $design"
   if simulate rtl "$out/${level}_rtl.v" "$cells" $kit/sg13g2_stdcell/verilog/sg13g2_udp.v "${sram_models[@]}"; then
     results+=("RTL PASS")
   else
