@@ -16,6 +16,13 @@ the build of release 1.0 (run 30, commit 2c740af) unless they name run 33, the b
 release 1.2, whose outline, pins and grid differ, and ``make handoff`` on release 1.2's build gives
 its own. The README's release table lists each release with its commit and build run.
 
+Release 1.3 is a metal-only ECO on release 1.2's top (run 46, built from a fresh clone by run 47). It
+keeps every cell, the outline, the pins and the grid of release 1.2, so every view and figure of
+release 1.2 below holds for it, except that a word write to a read-only register now gets the ERROR
+response and ``ID`` reads 0x56464502 (see the interface's AHB-Lite section). Its own sign-off and
+checks are in the README. Its hand-off views are written from the ECO's database by ``make
+eco-checks`` into ``build/eco1/handoff``.
+
 Views
 -----
 
@@ -394,11 +401,12 @@ release 1.1's (run 33, commit acbff57), its sign-off is SIGNOFF OPEN, and the fo
    * - output hold in the timing models
      - optimistic, see Timing model
      - model check
-   * - antennas, with diodes as the only protection
+   * - antennas, with diffusion counted only where it is joined
      - cumulative ratios of 260 and 208 against 200 on two nets from repair buffers to SRAM inputs
        (``B_ADDR[2]`` of the banks in rows 0 and 1 of column 0, ``A_DIN[27]`` of order RAM 0); the kit's
-       deck and sign-off pass both, counting the driver's diffusion
-     - run 43
+       deck and sign-off pass both. Release 1.3 repairs the second with a jumper, and the first stays
+       at 260.3
+     - run 43, run 46
 
 Setup (+0.150 ns) and hold (+0.031 ns at fast) are met at every corner and mode, every electrical
 and clock check passes, DRC and LVS of the top are clean, flat timing with the slices' netlists meets

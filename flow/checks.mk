@@ -27,7 +27,7 @@ check-final-fault-%: $(BUILD)/vfe_%/6_final.odb scripts/check_floorplan.tcl test
 	done
 	@echo "check_floorplan caught every planted fault in the routed vfe_$*"
 
-# Antenna ratios of the routed top with its slices, protection counted from antenna diodes alone
+# Antenna ratios of the routed top with its slices, diffusion protecting only the layers where it is joined
 # The kit's deck counts any diffusion on a net as protection, even a driver that only a higher metal joins, and
 # sign-off's antenna check passes such nets too. The script runs a copy of that deck, written under build/,
 # without that allowance.

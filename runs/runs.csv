@@ -80,3 +80,6 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 43_release_run_and_strict_antennas,2026-12-23,7eb69ce,vfe_top,signoff --release on run 42's build,0.150,0.000,0.031,0,0,383029,record passes with run 42's figures and only the die-area goal fails; excepted endpoints traced to a reset-net diode of run 40; strict antenna deck: 2 nets over (260 and 208 against 200)
 44_release_1_2_rebuild,2026-12-23,5c743ca,vfe_slice,signoff,0.716,0.000,0.047,0,0,360233,make signoff from a fresh clone (103 min); GDS byte for byte run 42's; SIGNOFF PASS (29) and with --release (30)
 44_release_1_2_rebuild,2026-12-23,5c743ca,vfe_top,signoff,0.150,0.000,0.031,0,0,383029,GDS byte for byte run 42's; SIGNOFF OPEN on the die-area goal; release run fails on goals alone; antenna step failed on a relative report path (fixed after)
+45_release_1_2_on_a_new_machine,2026-12-23,eac0f65,vfe_slice,signoff,0.716,0.000,0.047,0,0,360233,make signoff from a fresh clone on a new machine (125 min); every figure equals run 42's; lock fails because the locked limits gained the ECO's file after eac0f65
+45_release_1_2_on_a_new_machine,2026-12-23,eac0f65,vfe_top,signoff,0.150,0.000,0.031,0,0,383029,GDS checksums committed in eco/release_1_2.sha256; OPEN on the die area besides lock and levels (from the slice's lock); strict antenna 6 gates up to 260.3 as in run 43
+46_release_1_3_eco,2026-12-23,c8026c2,vfe_top_eco1,signoff,0.142,0.000,0.031,0,0,383029,metal-only ECO on run 45's top; first mapping failed slew 1.289 ns on the NOR4 hop; final one SIGNOFF OPEN on the die area alone (31 pass); 0 cells changed; 7 spares; 21 nets rerouted; net12429 repaired and net12329 still 260.3

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Antenna ratios of a GDS under the kit's deck, with only real diodes as protection."""
+"""Antenna ratios of a GDS under the kit's deck, with diffusion protecting only the layers where it is joined."""
 import argparse
 import os
 import re
@@ -8,8 +8,9 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 # The kit's deck counts a net as protected once any diffusion joins it, even a driver that only a higher
-# metal reaches. This copy counts a net as protected at a layer only where an antenna diode of at least
-# 0.16 um2 joins it at that layer, and judges every other net by the deck's own cumulative ratios.
+# metal reaches. This copy counts a layer's metal as protected only where at least 0.16 um2 of diffusion
+# (a diode or a driver) is already joined at that layer, and judges every other net by the deck's own
+# cumulative ratios.
 EDITS = [
     (r"area\(d\) > 0\.16 \? 1 : 0", "0"),
     (r"\{ var =>", '{ "d" => diode, var =>'),

@@ -14,9 +14,26 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
-Release 1.2 is **0a1542f**, built by run 42: `make signoff NUM_THREADS=8` from a fresh clone with an
-empty `build/`. All release 1.2 figures below come from run 42 unless a row names another run. Release
-1.1 (acbff57, run 33) stays buildable.
+Release 1.3 is **c8026c2**, built by run 47: `make signoff NUM_THREADS=8` from a fresh clone with an
+empty `build/`, which rebuilds release 1.2 and draws the ECO on it. Release 1.3 is a metal-only ECO on
+release 1.2's top: every cell stays where it is and only wires and vias change. A word write to `ID`,
+`TILES` or `PARITY_COUNT` now gets the ERROR response, `ID` reads revision 0x02, and one of the two
+nets of the strict antenna check is repaired. The slice is release 1.2's. The ECO's figures below come
+from run 46 (the ECO on run 45's rebuild of release 1.2) unless a row names another run.
+
+* The ECO's sign-off (`signoff/vfe_top_eco1.toml`) is **SIGNOFF OPEN on its die-area goal alone**:
+  31 checks pass, `frozen`, `equiv`, `rtl`, the patched testbench and its planted decode fault among
+  them. Cells added, removed, moved and resized are all 0. Seven gates of spare group 23 carry the
+  change, and 21 nets are routed again (1,847 um of wire added). Setup is +0.142 ns, hold +0.031 ns.
+* `make eco-checks` runs release 1.2's own checks on the ECO's top: flat timing, the drop of both
+  levels, scan shift and four-state simulation of the ECO netlist, trunks, the floorplan targets, the
+  strict antenna check and the hand-off views (results in the tables below).
+* Release 1.2 (0a1542f, run 42) stays buildable, and `make` still rebuilds it: release 1.2's RTL,
+  testbench and scripts are unchanged on main, and the ECO's RTL and testbench change is the patch
+  `eco/release_1_3.patch`, applied to a copy under `build/eco1/`.
+
+All release 1.2 figures below come from run 42 unless a row names another run. Release 1.1
+(acbff57, run 33) stays buildable.
 
 Release 1.2 takes the slice of the area recovery (flop sharing, a byte-wide result port, a one-entry
 result buffer and tie cells shared in 80 um tiles), whose RTL is frozen at **493790b**, and rebuilds
@@ -114,7 +131,7 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 54 ps at typical | run 42 |
 | clock skew at port registers | 0.5 ns | 0.362 ns (slow), 0.259 ns (typical), 0.206 ns (fast) for `clk_core`; 0.409 ns (slow) for `clk_ahb` | run 42 |
 | DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 42 |
-| antennas with diodes as the only protection | the kit's limits | **2 nets over**: cumulative ratios 260 and 208 against 200, at SRAM inputs | `make antenna-strict-top`, run 43 |
+| antennas with diffusion counted only where it is joined | the kit's limits | **2 nets over**: cumulative ratios 260 and 208 against 200, at SRAM inputs | `make antenna-strict-top`, run 43 |
 | equivalence, gate-level simulation, crossings | pass | pass | run 42 |
 | slices signed off (levels) | the slice's whole run passes | pass | run 42 |
 | static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.165% (1.98 mV); with the slice 2.41 mV VDD, 2.70 mV VSS | run 42, `make ir-total` |
@@ -129,39 +146,66 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | own cells at synthesis | about 10,000 | 8,102 logic cells, 2,919 flops | 493790b |
 | power (workload, typical) | | 136.6 mW with the four slices | run 42 |
 
+| release 1.3 ECO target | specification | measured | source |
+|---|---|---|---|
+| sign-off of `vfe_top_eco1` | SIGNOFF PASS | **SIGNOFF OPEN**: 31 checks pass; the die-area goal is open | run 46 |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (`frozen` keeps base layers, placement, pins, pin order, outline, ports) | run 46, `make eco-targets` |
+| spare cells used | named spares, hops under about 300 um | 7 of group 23 (`nand2_1`, `nor2_1`, two `inv_2`, `xor2_1`, `a21oi_1`, `mux2_1`); hops 142 to 318 um | `make eco-targets`, run 46 |
+| nets rerouted, wire added | the changed nets and the jumper nets | 21 nets: 7 new, 11 with changed pins, 2 jumper nets and `net9827`, whose wire covered a spare's pin; 1,847 um added | `make eco-targets`, run 46 |
+| setup, hold, slew of every load on a rerouted net | setup and hold 0 or better, slew 1.2 ns | worst setup +0.142 ns (word compare to the NOR4's input D), hold +0.158 ns, slew 0.80 ns | `make eco-paths`, run 46 |
+| setup, hold of the whole top | 0 or better | +0.142 ns, +0.031 ns (fast corner) | run 46 |
+| `ahb_hrdata[1]` with the `ID` term | 0 or better | +2.84 ns at the NAND4's input C (3.47 ns in release 1.2) | `make eco-paths`, run 46 |
+| patched testbench | passes on the patched RTL and netlists, fails on release 1.2's RTL | 16 of 16 bench items, 24 of 24 gate-level; every run fails on release 1.2's RTL | run 46 |
+| coverage, mutants on the patched RTL | 90% lines and branches; 85% and 70% of mutants | 99.8% lines, 99.4% branches; 29 of 30 and 20 of 20 | run 46 |
+| antennas with diffusion counted only where it is joined | the kit's limits | `net12429` repaired; **`net12329` still over** at 260.3 against 200, with every ratio unchanged by its new route | `make eco-checks`, run 46 |
+| flat timing with the four slices | every endpoint met | setup +0.004 ns at the crossing into slice 0, as in release 1.2, and +0.142 ns at the top; hold +0.031 ns at fast, +0.226 ns at slow | `make eco-checks`, run 46 |
+| static drop of both levels | 36 mV | 2.407 mV VDD, 2.695 mV VSS, as in release 1.2 | `make eco-checks`, run 46 |
+| scan shift, four-state simulation on the ECO netlist | pass | pass (four-state with the patched RTL) | `make eco-checks`, run 46 |
+| hand-off views of the ECO's top and their checks | pass | ECO_HANDOFF | `make eco-checks`, run 46 |
+| DRC, LVS | clean | 0 DRC violations, LVS passes | run 46 |
+
 | design target | specification | measured | source |
 |---|---|---|---|
 | lanes per slice | 2 (1 accepted) | 1 | `vfe_pkg` |
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
 | bench | every run passes | 16 of 16 bench items | run 42 |
 
-Closed: release 1.2 (0a1542f, run 42): the slice, signed off with every check passing; the top
-SIGNOFF OPEN on its die-area goal alone, with 30 sign-off checks passing, port skew and flat timing
-met, its outline at 6.94 mm2 with no overflow, electrical targets, setup and hold, DRC, LVS, drop,
-trunks, scan and hand-off views; the merge of the area recovery, with the bench, coverage and mutants
-at both levels; spare groups and decap at both levels with their counts; the specification, model,
-bench and review tables (C1 to C5, D1 to D7, A1 to A4, B1 to B3); the outline study (run 25); the
-area recovery (runs 36 and 37); the routed-database ECO stage; and CI. With run 42's figures in
-`runs/signoff.csv`, the top's release run on run 42's build fails on the die-area goal alone, and the
-change in endpoints under the exceptions since run 40 is traced to an antenna diode on the core reset
-net (run 43). The rebuild of run 44 gives the same layouts and figures, and its release run fails on
-the die-area goal alone.
+Closed: release 1.3 (c8026c2): the metal-only ECO on release 1.2's top, its sign-off OPEN on the
+die-area goal alone with `frozen`, `equiv`, `rtl` and the patched testbench passing, no cell added,
+moved, resized or removed, the register change on seven spare gates with every changed path met,
+`net12429` repaired, flat timing and the drop met on the ECO's top, the patched specification
+(register table, bus responses, the ECO's targets) and the review table E1 to E5. Release 1.2
+(0a1542f, run 42): the slice, signed off with every check passing; the top SIGNOFF OPEN on its
+die-area goal alone, with 30 sign-off checks passing, port skew and flat timing met, its outline at
+6.94 mm2 with no overflow, electrical targets, setup and hold, DRC, LVS, drop, trunks, scan and
+hand-off views; the merge of the area recovery, with the bench, coverage and mutants at both levels;
+spare groups and decap at both levels with their counts; the specification, model, bench and review
+tables (C1 to C5, D1 to D7, A1 to A4, B1 to B3); the outline study (run 25); the area recovery (runs
+36 and 37); the routed-database ECO stage; and CI. Release 1.2 rebuilt on a new machine (run 45)
+gives every figure of run 42.
 
 Open, each with a row in `signoff/pending`:
 
-* The top's outline is 6.94 mm2 against 6.5 mm2. The row of four slices sets the width of a stacked
-  top, and the south strip's busiest cut keeps the configuration bus and the order RAMs' read data.
+* The top's outline is 6.94 mm2 against 6.5 mm2, in release 1.2 and in release 1.3, which keeps it.
+  The row of four slices sets the width of a stacked top, and the south strip's busiest cut keeps the
+  configuration bus and the order RAMs' read data.
 * The top's own logic fills 22.8% of its free rows against 50%, for the same reason.
 * The top's spare groups leave a point of the south strip 592 um from the nearest group, against the
-  floorplan check's 500 um (run 42).
-* Two nets of the top, each a long wire from a repair buffer to SRAM inputs, reach cumulative antenna
-  ratios of 260 and 208 against the kit's 200 when only antenna diodes count as protection (`make
-  antenna-strict-top`, run 43). Sign-off's antenna check passes them, because it counts the driver's
-  diffusion, which only a higher metal joins. A diode beside each of those pins needs the top routed
-  again.
+  floorplan check's 500 um (run 42, and the same in release 1.3).
+* Release 1.2 has two nets over the kit's cumulative antenna ratio of 200 when only diffusion joined
+  at a layer counts as protection (`make antenna-strict-top`, run 43): 260 and 208, at SRAM inputs.
+  Sign-off's antenna check passes them. Release 1.3 repairs `net12429` with a TopMetal1 jumper. The
+  `B_ADDR[2]` gates on `net12329` keep every ratio of release 1.2 to the last digit with that net
+  routed as a jumper too, so the metal counted there is not the top's wire of that net, and the cause
+  is not found (run 46).
 
 Open without a row:
 
+* Release 1.3's read-only decode meets setup by 0.142 ns, from the word compares through the spare
+  group and back to the NOR4 at the south edge (run 46). It is now the top's closest path.
+* The flow's own antenna rounds still judge a net as the flow's checker does, with the driver's
+  diffusion counted at every layer, so they pass nets that the strict deck lists. Taking the strict
+  judgement into them waits for the next base-layer build.
 * Flat timing meets its closest crossing, from channel 1's third column select into slice 0's lane
   inputs, by 4 ps (run 42). The slice's timing view reads these paths about 0.1 ns better than flat
   timing (run 41), so the top's own timing, which meets them at +0.150 ns, does not guard them.
@@ -190,6 +234,7 @@ A release is named by its commit, and its figures come from a clean build of tha
 | 1.0 | 2c740af | run 30 | SIGNOFF PASS | FAIL, 28 checks pass (SRAM pin capacitance, port skew, typical clock slew, die-area goal) |
 | 1.1 | acbff57 | run 33, repeated at e2f610b by run 34 and at 781138f by run 35 | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open |
 | 1.2 | 0a1542f | run 42, from a fresh clone, repeated at 5c743ca by run 44 (both GDS byte for byte) | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open; flat timing met |
+| 1.3 | c8026c2 | run 47, from a fresh clone: release 1.2 rebuilt (both GDS equal to `eco/release_1_2.sha256`) and the metal-only ECO drawn on it | release 1.2's, SIGNOFF PASS | the ECO `vfe_top_eco1`: SIGNOFF OPEN, 31 checks pass, die-area goal open |
 
 An earlier build of release 1.2's design at 9a3c437 (run 40) failed the top's port skew and one flat
 crossing; it is not a release.
@@ -217,14 +262,15 @@ The test command, which CI runs on every landing, is
     scripts/ci.sh
 
 It writes the aged libraries, runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, runs the unit tests (`make test-units`), takes the slice through global placement with its constraints checked in both modes, runs
+levels and `--only lock,design,bench` on the ECO's patched testbench, runs the unit tests (`make test-units`), takes the slice through global placement with its constraints checked in both modes, runs
 `signoff run --early` on the slice's placed database and on the top's synthesized netlist, places
 the slice and holds it to the floorplan and scan targets, and shows that the floorplan check fails
 on planted faults. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, in full
 and with `--release`, then the project's own checks and their planted faults, writes the hand-off
-views and ends with `signoff lock` (`scripts/signoff.sh`). It ends with `N passed, N failed`. Its time
+views, draws release 1.3's ECO on the rebuilt top and runs its sign-off and checks, and ends with
+`signoff lock` (`scripts/signoff.sh`). It ends with `N passed, N failed`. Its time
 is a figure of the run and the machine, not of the block. At eight threads run 34 took 62 minutes,
 run 35 took 76 minutes on another machine (top layout 32, top sign-off 30), and a rebuild at 781138f on
 a third machine of 15 cores took 142 minutes (top layout 60, top sign-off 54). Run 40 took 98 minutes
@@ -239,7 +285,11 @@ Other targets:
 | `make final-top views-top` | the routed top with the slices' GDS merged in, and its LEF abstract and Liberty views, one corner a session |
 | `make eco-slice`, `make eco-top` | the timing ECO on the routed database (`5_3_eco.odb`), a copy when nothing fails |
 | `make handoff` | the hand-off views in `build/handoff/`: the top's abstract LEF, its Liberty at each corner, the netlists and per-corner SPEF of both levels, the stand-alone SDC of both modes, the slice's views, and their own checks with a planted fault each |
-| `make antenna-strict-top` | the kit's antenna deck on the routed top's GDS, with only antenna diodes counted as protection |
+| `make eco-top` | release 1.3: checks the rebuilt GDS files against `eco/release_1_2.sha256`, applies `eco/release_1_3.patch` to a copy in `build/eco1/src`, synthesizes it, compares the two register files, maps the change onto the spare gates of `flow/vfe_top/eco1_mapping.tcl` with every other net held (`flow/stages/metal_eco.tcl`) and writes the ECO's final files in `build/eco1/vfe_top` |
+| `make eco-paths`, `make eco-targets`, `make eco-targets-fault` | setup, hold and slew of every load on a net that the ECO routed; cells added, moved and resized, spares used and nets rerouted against release 1.2, and that check on a copy with a moved and a resized cell |
+| `make eco-checks` | release 1.2's own checks on the ECO's top, with their results in `build/eco1/` |
+| `make eco-picture` | `doc/vfe_top_eco1_region.png`, the register file's region with the used spares and the rerouted wires |
+| `make antenna-strict-top` | the kit's antenna deck on the routed top's GDS, with diffusion (a diode or a driver) counted as protection only at the layers where it is already joined |
 | `make check-rail-vias-top` | the longest stretch of every Metal1 rail without a via, against 45 um |
 | `make check-slice`, `make check-top` | floorplan and scan targets on the placed block |
 | `make area-slice` | the placed slice's cell area by unit, split into flops, clock gates, logic and repair buffers |
