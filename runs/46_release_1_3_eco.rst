@@ -122,3 +122,31 @@ release 1.2 to the last digit (Metal2 98.03, Metal5 160.42, cumulative 260.29) a
 now runs 764 um on Metal5 and TopMetal1 in place of 965 um mostly on Metal3 to Metal5. So the metal that
 the deck counts at those gates is not the top's wire of ``net12329``, and what it is was not found in
 this run. The net stays listed in ``signoff/pending``.
+
+Release 1.2's own checks on the ECO's top
+-----------------------------------------
+
+``make eco-checks`` (41 minutes at two threads, beside the release build of run 47):
+
+.. code-block:: text
+
+   FAIL check-final-top 16          spare_reach 592 um (target at most 500 um), as in release 1.2
+   pass check-final-fault-top 15
+   pass check-trunks-top 9
+   pass check-trunks-fault-top 9
+   pass scan-sim-top 51
+   pass xsim-top 28                 RTL side: the patched RTL
+   pass flat-timing 138             crossing +0.004 ns, top +0.142 ns; hold +0.031 ns fast, +0.226 ns slow
+   pass flat-timing-fault 74
+   pass ir-total 1                  2.407 mV VDD, 2.695 mV VSS
+   pass ir-total-fault 0
+   FAIL antenna-strict-top 804      4 gates over, cumulative ratio up to 260.3 (net12329)
+   pass handoff 141
+   10 of 12 checks passed on the ECO's top
+
+Both failures are listed misses. The rail-via check is not run on the ECO, because it reads the
+floorplan database, which a metal-only ECO has none of, and ``make eco-targets`` fails on any change to
+a supply net's special wires (0 changed). The slice's own checks are release 1.2's.
+
+Run on the kit's SRAM GDS alone, the strict deck finds no gate over its limits (25 s), so the gates
+that stay listed are over only with the top's wiring joined to them.

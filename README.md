@@ -160,8 +160,8 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | antennas with diffusion counted only where it is joined | the kit's limits | `net12429` repaired; **`net12329` still over** at 260.3 against 200, with every ratio unchanged by its new route | `make eco-checks`, run 46 |
 | flat timing with the four slices | every endpoint met | setup +0.004 ns at the crossing into slice 0, as in release 1.2, and +0.142 ns at the top; hold +0.031 ns at fast, +0.226 ns at slow | `make eco-checks`, run 46 |
 | static drop of both levels | 36 mV | 2.407 mV VDD, 2.695 mV VSS, as in release 1.2 | `make eco-checks`, run 46 |
-| scan shift, four-state simulation on the ECO netlist | pass | pass (four-state with the patched RTL) | `make eco-checks`, run 46 |
-| hand-off views of the ECO's top and their checks | pass | ECO_HANDOFF | `make eco-checks`, run 46 |
+| scan shift, four-state simulation on the ECO netlist | pass | pass (four-state with the patched RTL); trunk check 0 faults; floorplan targets as in release 1.2 (spare reach 592 um, listed) | `make eco-checks`, run 46 |
+| hand-off views of the ECO's top and their checks | pass | pass, written from the ECO's database into `build/eco1/handoff`, with a planted fault caught by each | `make eco-checks`, run 46 |
 | DRC, LVS | clean | 0 DRC violations, LVS passes | run 46 |
 
 | design target | specification | measured | source |
