@@ -19,7 +19,10 @@ empty `build/`, which rebuilds release 1.2 and draws the ECO on it. Release 1.3 
 release 1.2's top: every cell stays where it is and only wires and vias change. A word write to `ID`,
 `TILES` or `PARITY_COUNT` now gets the ERROR response, `ID` reads revision 0x02, and one of the two
 nets of the strict antenna check is repaired. The slice is release 1.2's. The ECO's figures below come
-from run 46 (the ECO on run 45's rebuild of release 1.2) unless a row names another run.
+from run 46 (the ECO on run 45's rebuild of release 1.2) unless a row names another run. Run 47 gave
+the same GDS files and figures, ended with 29 steps passed and 7 failed, every failure a listed miss,
+and took 143 minutes. Main after c8026c2 differs from it only in documents, run records, the
+generated picture and comments of the strict antenna check.
 
 * The ECO's sign-off (`signoff/vfe_top_eco1.toml`) is **SIGNOFF OPEN on its die-area goal alone**:
   31 checks pass, `frozen`, `equiv`, `rtl`, the patched testbench and its planted decode fault among
@@ -274,7 +277,7 @@ views, draws release 1.3's ECO on the rebuilt top and runs its sign-off and chec
 is a figure of the run and the machine, not of the block. At eight threads run 34 took 62 minutes,
 run 35 took 76 minutes on another machine (top layout 32, top sign-off 30), and a rebuild at 781138f on
 a third machine of 15 cores took 142 minutes (top layout 60, top sign-off 54). Run 40 took 98 minutes
-(top layout 57, top sign-off 21), run 42 took 94, and run 44, with the antenna step, 103.
+(top layout 57, top sign-off 21), run 42 took 94, run 44, with the antenna step, 103, run 45 on a new machine 125, and run 47, with the ECO, 143.
 
 Other targets:
 
