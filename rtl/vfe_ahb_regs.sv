@@ -50,18 +50,21 @@ module vfe_ahb_regs
   localparam logic [9:0]  WORD_ERROR = 10'h008;
   localparam logic [9:0]  WORD_TILES = 10'h009;
   localparam logic [9:0]  WORD_PARITY_COUNT = 10'h00A;
-  localparam logic [31:0] ID_VALUE = 32'h5646_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5646_4502;
   localparam int          CONFIG_BITS = 3 + COH_MIN_BITS + GEOM_BITS;
 
   // Address phase
   logic       transfer_taken;
+  logic       read_only_write;
   logic       transfer_illegal;
   logic       access_valid;
   logic       access_write;
   logic [9:0] access_word;
 
   assign transfer_taken = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign transfer_illegal = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
+  assign read_only_write = ahb_hwrite & ((ahb_haddr[11:2] == WORD_ID) | (ahb_haddr[11:2] == WORD_TILES) |
+                                         (ahb_haddr[11:2] == WORD_PARITY_COUNT));
+  assign transfer_illegal = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | read_only_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

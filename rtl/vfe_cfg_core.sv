@@ -58,8 +58,13 @@ module vfe_cfg_core
   );
 
   // Update handshake
+  // core_loaded low is the core's own load request, a level from the first cycle after the reset's release
+  // to the load. The reset sets it, so the AHB side starts no handshake while the core is held in reset and
+  // a software request made then serves the load after the release. It crosses into clk_ahb straight from
+  // its flop.
   logic shadow_load;
   logic request_gone;
+  logic released;
 
   assign shadow_load = core_busy & ~update_ack & drained;
   assign request_gone = update_ack & ~req_sync;
@@ -68,11 +73,13 @@ module vfe_cfg_core
     if (!rst_n) begin
       core_busy <= 1'b0;
       update_ack <= 1'b0;
-      core_loaded <= 1'b0;
+      core_loaded <= 1'b1;
+      released <= 1'b0;
     end else begin
       core_busy <= (core_busy | req_sync) & ~request_gone;
       update_ack <= (update_ack | shadow_load) & ~request_gone;
-      core_loaded <= core_loaded | shadow_load;
+      core_loaded <= (core_loaded & released) | shadow_load;
+      released <= 1'b1;
     end
   end
 
