@@ -24,7 +24,7 @@ Clocks and resets
      - fill, vector and B-mode ports, the whole datapath
    * - ``clk_ahb``
      - ``clk_ahb``
-     - 10 ns, asynchronous to ``clk_core``
+     - 10 ns, asynchronous to ``clk_core``; no other period is supported
      - AHB-Lite port and register file
 
 Both resets are active low and asserted asynchronously. ``rst_core_n`` is released inside the block
@@ -127,7 +127,8 @@ Fill port
 
 A beat is transferred at a ``clk_core`` edge where ``fill_valid`` and ``fill_ready`` are both 1.
 ``fill_last`` is read only with a transferred beat. The sender may hold ``fill_valid`` low for any
-number of cycles between beats. ``fill_ready`` does not depend on ``fill_valid``.
+number of cycles between beats. ``fill_valid`` may also fall before its beat is taken. ``fill_ready``
+does not depend on ``fill_valid``.
 
 Beat order
 ~~~~~~~~~~
@@ -307,16 +308,19 @@ written together with ``update`` is part of the new configuration.
 
 On the request the register file copies the configuration into a transfer register and raises a
 request to the core. The core then opens no new tile, lets the tile it is reading finish, lets the
-lanes and solvers empty, loads its shadows from the transfer register and acknowledges. An idle core
-loads within a few cycles. In traffic the drain takes at most the rest of the open tile (up to 16
+lanes and solvers empty, loads its shadows from the transfer register and acknowledges. With the
+core idle, ``update`` reads 0 within 250 ns of the write that requests it. In traffic the drain takes at most the rest of the open tile (up to 16
 slots of 64 cycles), the read path (4 cycles), the slices' latency to their result (236 cycles), the
 result's eight bytes on the slice port (8 cycles) and the collector's turn (3 cycles), 1,276
 ``clk_core`` cycles in all. With the handshake's two synchronizer round trips on top, an update
-requested in sustained traffic completes within 11.3 us when ``clk_ahb`` runs at 100 MHz. Every pixel is therefore solved with exactly one configuration, and a
+requested in sustained traffic completes within 11.3 us. A queued update completes within 11.3 us after
+the update before it. Every pixel is therefore solved with exactly one configuration, and a
 tile is solved with the configuration that was loaded when the core started reading it. The fill
 writer takes ``enable`` and ``parity_inject`` at the first beat of each tile, so both apply to whole
 tiles. ``update`` reads 1 from the write that requests the update until the handshake has fully
-completed, including the return of the acknowledge to 0, and while a request is queued.
+completed, including the return of the acknowledge to 0, and while a request is queued. ``update``
+also reads 1 while the load that follows a core reset is in progress, and a request made then is
+queued behind it.
 
 A request made while ``update`` still reads 1 is queued, and ``queued`` reads 1. When the running
 handshake completes, the register file copies the registers as they are then and starts the queued
@@ -359,11 +363,14 @@ vectors resume with the first complete tile written after the release. The shado
 after release the core requests a configuration load by itself. The register file answers with the
 configuration of the last update requested by software since the last AHB reset, or with the
 register reset values if there has been none. A configuration half-written by software is never
-loaded. ``fill_ready`` rises at most 40 ``clk_core`` cycles after ``rst_core_n`` rises, provided
-that ``clk_ahb`` runs at 100 MHz, ``rst_ahb_n`` has been high for at least 16 ``clk_ahb`` cycles,
-no update is in progress, and the configuration loaded has ``enable`` = 1. The AHB side stays
-accessible throughout, and ``TILES`` and ``PARITY_COUNT`` read the last snapshot until that load
-replaces it with zeros.
+loaded. The core's request is a level from the first ``clk_core`` cycle after the release until the
+load, so the register file starts no handshake while the core is held in reset. An update that
+software requests during the reset starts at once, and the load after the release takes its
+configuration. ``fill_ready`` rises at most 40 ``clk_core`` cycles after ``rst_core_n`` rises,
+provided that ``rst_ahb_n`` has been high for at least 16 ``clk_ahb`` cycles, no update is in
+progress, and the configuration loaded has ``enable`` = 1. The AHB side stays accessible
+throughout, and ``TILES`` and ``PARITY_COUNT`` read the last snapshot until that load replaces it
+with zeros. An error event less than 16 ``clk_ahb`` cycles before ``rst_core_n`` falls may be lost.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~

@@ -417,9 +417,10 @@ Residual change
    ``dS - d^T A^-1 (b_h + b_0)``. Scaled by det it is formed from five products:
    ``(dSm * dm)`` at exponent ``sdS + dexp`` minus ``(dlx * nx_h)``, ``(dlx * nx_0)``,
    ``(dlz * nz_h)`` and ``(dlz * nz_0)`` at exponents ``sbx + ex_h``, ``sbx + ex_0``,
-   ``sbz + ez_h`` and ``sbz + ez_0``. Here ``(dSm, sdS)`` is the mantissa form of dS and
-   ``dlx = (bbx_h - bbx_0) >> 1``. All terms of both hypotheses use one reference, the largest of
-   their exponents minus 12, and each product is shifted to it before it is added or subtracted.
+   ``sbz + ez_h`` and ``sbz + ez_0``. Here ``(dSm, sdS) = (dS >> s, s)`` with
+   ``s = max(0, lead(dS) - 16)``, and ``dlx = (bbx_h - bbx_0) >> 1``. All terms of the valid
+   hypotheses use one reference, the largest of their exponents minus 12, and each product is shifted
+   to it before it is added or subtracted.
 
 Choice
    Hypothesis 0 is kept unless a valid hypothesis has a residual change below that of the current
@@ -676,10 +677,12 @@ slice against 26.
 Accuracy
 ~~~~~~~~
 
-On plane-wave ensembles with noise (cx within +-0.35, cz between 1.0 and 1.99, SNR 5 to 40 dB),
-the velocities lie within 5 LSB of a floating-point reference computed from the same samples, with
-a mean error near 1 LSB for vx and 0.2 LSB for vz. Given the same phases and weights, the solver
-alone is within 1 LSB of a floating-point least-squares fit. Velocities beyond +-pi are
+With the four cx spread evenly over +-0.30 to +-0.35, cz between 1.0 and 1.99 and SNR 5 to 40 dB,
+the velocities lie within 8 LSB of a floating-point fit to the same samples, with a mean error near
+1.1 LSB for vx and 0.3 LSB for vz, and the solver alone lies within 4 LSB of a floating-point fit to
+the same phases and weights. These figures come from the model on ten such geometries of 4,000
+plane-wave pixels each. Narrower spreads of cx magnify the phase rounding (a mean vx error of 2.5 LSB
+at +-0.1), and a nearly singular geometry can put a velocity far off. Velocities beyond +-pi are
 saturated.
 
 Model functions
