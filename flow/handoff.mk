@@ -6,7 +6,8 @@ HANDOFF_FAULTS := $(HANDOFF_DIR)/faults
 # The routed levels come from the flow's own rules. ROUTED can name a folder of routed databases that are taken as
 # they are, with nothing rebuilt below them.
 ROUTED ?= $(BUILD)
-.PHONY: handoff handoff-faults check-abstract-fault check-timing-model-fault check-sdc-fault check-longlife-fault
+.PHONY: handoff handoff-faults check-abstract-fault check-timing-model-fault check-timing-model-derate-fault check-sdc-fault \
+  check-longlife-fault
 
 handoff_session = mkdir -p $(BUILD)/vfe_top/logs $(HANDOFF_DIR) && \
   env BLOCK=vfe_top BUILD_DIR=$(ROUTED)/vfe_top FLOW_DIR=flow NUM_THREADS=$(NUM_THREADS) LONGLIFE_DIR=$(LONGLIFE) \
@@ -66,6 +67,39 @@ $(HANDOFF_CHECKS)/timing_model_%.ok: $(HANDOFF_DIR)/vfe_top_%.lib $(HANDOFF_DIR)
 	  { cat $(HANDOFF_CHECKS)/timing_model_$*.txt; exit 1; }
 	@tail -1 $(HANDOFF_CHECKS)/timing_model_$*.txt
 	touch $@
+
+# The slice's models against the routed slice's own timing
+slice_model_check = $(PYTHON) scripts/check_timing_model.py --level vfe_slice --model $(1) --corner $(2) \
+  --netlist $(ROUTED)/vfe_slice/6_final.v --spef $(HANDOFF_DIR)/vfe_slice_$(2).spef --longlife $(LONGLIFE) --work $(3)
+
+$(HANDOFF_CHECKS)/slice_timing_model_%.ok: $(HANDOFF_DIR)/vfe_slice_%.lib $(HANDOFF_DIR)/vfe_slice_%.spef \
+    $(ROUTED)/vfe_slice/6_final.v scripts/check_timing_model.py scripts/timing_model_ports.tcl
+	@mkdir -p $(@D)
+	$(call slice_model_check,$<,$*,$(HANDOFF_CHECKS)/slice_timing_model_$*) > $(HANDOFF_CHECKS)/slice_timing_model_$*.txt || \
+	  { cat $(HANDOFF_CHECKS)/slice_timing_model_$*.txt; exit 1; }
+	@tail -1 $(HANDOFF_CHECKS)/slice_timing_model_$*.txt
+	touch $@
+
+# The models as write_timing_model gives them, without the derates in their check arcs, must fail at the
+# inputs of both levels.
+check-timing-model-derate-fault: $(BUILD)/vfe_top/views/vfe_top_slow_1p08V_125C_aged.lib \
+    $(BUILD)/vfe_slice/views/vfe_slice_slow_1p08V_125C_aged.lib $(HANDOFF_DIR)/vfe_top_slow_1p08V_125C_aged.spef \
+    $(HANDOFF_DIR)/vfe_slice_slow_1p08V_125C_aged.spef $(slice_handoff) $(ROUTED)/vfe_top/6_final.v \
+    $(ROUTED)/vfe_slice/6_final.v scripts/check_timing_model.py scripts/timing_model_ports.tcl
+	@mkdir -p $(HANDOFF_FAULTS)
+	@if $(call model_check,$(BUILD)/vfe_top/views/vfe_top_slow_1p08V_125C_aged_no_derate.lib,slow_1p08V_125C_aged,$(HANDOFF_FAULTS)/timing_model_no_derate) \
+	    > $(HANDOFF_FAULTS)/timing_model_no_derate.txt; then \
+	  echo "check_timing_model passed the top's model without derates"; exit 1; \
+	fi
+	@if $(call slice_model_check,$(BUILD)/vfe_slice/views/vfe_slice_slow_1p08V_125C_aged_no_derate.lib,slow_1p08V_125C_aged,$(HANDOFF_FAULTS)/slice_timing_model_no_derate) \
+	    > $(HANDOFF_FAULTS)/slice_timing_model_no_derate.txt; then \
+	  echo "check_timing_model passed the slice's model without derates"; exit 1; \
+	fi
+	@for report in timing_model_no_derate slice_timing_model_no_derate; do \
+	  grep -m 2 -E "FAIL \S+: (setup|hold) slack [-0-9.]+ ns in the model" $(HANDOFF_FAULTS)/$$report.txt || \
+	    { echo "check_timing_model failed $$report for another reason"; tail $(HANDOFF_FAULTS)/$$report.txt; exit 1; }; \
+	done
+	@echo "check_timing_model caught both levels' models without derates"
 
 # The aged slow model against the fast corner's timing must fail on the arcs that differ.
 check-timing-model-fault: $(HANDOFF_DIR)/vfe_top_slow_1p08V_125C_aged.lib $(HANDOFF_DIR)/vfe_top_fast_1p32V_m40C.spef $(slice_handoff) \
@@ -152,8 +186,9 @@ handoff_views := $(HANDOFF_DIR)/vfe_top.lef $(handoff_libs) $(slice_handoff) \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef)) \
   $(HANDOFF_DIR)/vfe_top_func.sdc $(HANDOFF_DIR)/vfe_top_shift.sdc
 handoff_checks := $(addprefix $(HANDOFF_CHECKS)/,abstract.ok longlife.ok sdc_func.ok sdc_shift.ok \
-  $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner).ok))
-handoff_faults := check-abstract-fault check-timing-model-fault check-sdc-fault check-longlife-fault
+  $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner).ok slice_timing_model_$(corner).ok))
+handoff_faults := check-abstract-fault check-timing-model-fault check-timing-model-derate-fault check-sdc-fault \
+  check-longlife-fault
 
 handoff-faults: $(handoff_faults)
 

@@ -1,4 +1,4 @@
-"""Compare the top's Liberty model with timing of the routed top at the same ports."""
+"""Compare a level's Liberty model with timing of the routed level at the same ports, both with the derates."""
 
 import argparse
 import collections
@@ -7,8 +7,18 @@ import re
 import subprocess
 import sys
 
-GROUPS = [("fill", r"fill_"), ("vector", r"vec_"), ("B-mode", r"bmode_"), ("AHB", r"ahb_|rst_ahb_n"),
-          ("scan", r"scan_"), ("core reset", r"rst_core_n")]
+GROUPS = {
+    "vfe_top": [("fill", r"fill_"), ("vector", r"vec_"), ("B-mode", r"bmode_"), ("AHB", r"ahb_|rst_ahb_n"),
+                ("scan", r"scan_"), ("core reset", r"rst_core_n")],
+    "vfe_slice": [("lane", r"lane_"), ("result", r"res_"), ("configuration", r"cfg_"), ("scan", r"scan_"),
+                  ("core reset", r"rst_core_n")],
+}
+INPUTS = [("setup", "input"), ("hold", "input")]
+BOTH = [("setup", "input"), ("setup", "output"), ("hold", "input")]
+REQUIRED = {
+    "vfe_top": [("fill", BOTH), ("vector", BOTH), ("B-mode", BOTH), ("AHB", BOTH), ("scan", BOTH)],
+    "vfe_slice": [("lane", INPUTS), ("configuration", INPUTS), ("result", BOTH)],
+}
 
 
 def model_ports(model):
@@ -60,17 +70,18 @@ def run_sta(args, source, table, extra):
     return figures
 
 
-def group_of(port):
-    return next((name for name, pattern in GROUPS if re.match(pattern, port)), "other")
+def group_of(level, port):
+    return next((name for name, pattern in GROUPS[level] if re.match(pattern, port)), "other")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--model", required=True, help="the top's Liberty at one corner")
-    parser.add_argument("--corner", required=True, help="the corner of the routed top's timing")
+    parser.add_argument("--level", choices=sorted(GROUPS), default="vfe_top")
+    parser.add_argument("--model", required=True, help="the level's Liberty at one corner")
+    parser.add_argument("--corner", required=True, help="the corner of the routed level's timing")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--slice-views", required=True)
+    parser.add_argument("--slice-views", help="the slice's views, for the top")
     parser.add_argument("--longlife", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--tolerance", type=float, default=0.010, help="ns")
@@ -78,15 +89,17 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
+    if args.level == "vfe_top" and not args.slice_views:
+        sys.exit("check_timing_model: FAIL the top needs --slice-views")
     os.makedirs(args.work, exist_ok=True)
     cell, ports = model_ports(args.model)
     wrapper = os.path.join(args.work, "model_wrapper.v")
     write_wrapper(cell, ports, wrapper)
     model = run_sta(args, "model", os.path.join(args.work, "model_ports.txt"),
-                    {"CORNER": args.corner, "MODEL": args.model, "WRAPPER": wrapper})
+                    {"LEVEL": args.level, "CORNER": args.corner, "MODEL": args.model, "WRAPPER": wrapper})
     flat = run_sta(args, "flat", os.path.join(args.work, "flat_ports.txt"),
-                   {"CORNER": args.corner, "NETLIST": args.netlist, "SPEF": args.spef,
-                    "SLICE_VIEWS": args.slice_views, "LONGLIFE_DIR": args.longlife})
+                   {"LEVEL": args.level, "CORNER": args.corner, "NETLIST": args.netlist, "SPEF": args.spef,
+                    "SLICE_VIEWS": args.slice_views or "", "LONGLIFE_DIR": args.longlife})
 
     # Output hold is printed and not judged: write_timing_model gives each output one clock-to-output arc, the
     # latest, so the model cannot show how early an output changes.
@@ -97,7 +110,7 @@ def main():
     worst = collections.OrderedDict()
     for port in sorted(set(model) | set(flat)):
         if port not in model or port not in flat:
-            faults.append("%s: in the %s timing only" % (port, "model's" if port in model else "routed top's"))
+            faults.append("%s: in the %s timing only" % (port, "model's" if port in model else "routed level's"))
             continue
         for check, index, direction in kinds:
             if directions.get(port) != direction:
@@ -105,20 +118,20 @@ def main():
             ours, theirs = model[port][index], flat[port][index]
             if ours is None and theirs is None:
                 continue
-            key = (group_of(port), check, direction)
+            key = (group_of(args.level, port), check, direction)
             row = worst.setdefault(key, [0, 0.0, ""])
             row[0] += 1
             if ours is None or theirs is None:
-                faults.append("%s: %s slack %s in the model, %s on the routed top" % (port, check, ours, theirs))
+                faults.append("%s: %s slack %s in the model, %s on the routed level" % (port, check, ours, theirs))
                 continue
             difference = ours - theirs
             if abs(difference) >= abs(row[1]):
                 row[1:] = [difference, port]
             if (check, direction) in judged and abs(difference) > args.tolerance:
-                faults.append("%s: %s slack %.3f ns in the model, %.3f ns on the routed top" % (port, check, ours, theirs))
+                faults.append("%s: %s slack %.3f ns in the model, %.3f ns on the routed level" % (port, check, ours, theirs))
 
-    print("check_timing_model: %s against the routed top at %s, tolerance %.0f ps" % (
-        os.path.basename(args.model), args.corner, args.tolerance * 1000))
+    print("check_timing_model: %s against the routed %s at %s with the derates, tolerance %.0f ps" % (
+        os.path.basename(args.model), args.level, args.corner, args.tolerance * 1000))
     text = open(args.model).read()
     for clock in re.findall(r"\n\s*pin\(\"?(clk_\w+)\"?\)", text):
         body = text[text.index('pin("%s")' % clock):]
@@ -132,15 +145,15 @@ def main():
             print("check_timing_model: note: %s has its min insertion above its max" % clock)
     print("check_timing_model: %-11s %-6s %-7s %5s %11s  %s" % ("ports", "check", "arcs", "count", "model-flat", "worst at"))
     for check, index, direction in kinds:
-        for name, pattern in GROUPS + [("other", "")]:
+        for name, pattern in GROUPS[args.level] + [("other", "")]:
             key = (name, check, direction)
             if key not in worst:
                 continue
             count, difference, port = worst[key]
             note = "" if (check, direction) in judged else "  (not judged, the model has only the latest arc)"
             print("check_timing_model: %-11s %-6s %-7s %5d %8.3f ns  %s%s" % (name, check, direction, count, difference, port, note))
-    for name in ("fill", "vector", "B-mode", "AHB", "scan"):
-        for check, index, direction in kinds[:3]:
+    for name, needed in REQUIRED[args.level]:
+        for check, direction in needed:
             if (name, check, direction) not in worst:
                 faults.append("%s ports: no %s arc at any %s" % (name, check, direction))
     for fault in faults[:30]:

@@ -1,7 +1,8 @@
-# Worst slack at every data port of vfe_top, from the routed netlist or from its timing model
+# Worst slack at every data port of a level, from the routed netlist or from its timing model
 # Every input has an input delay of 0 and every output an output delay of 0 against its clock, so that the
 # slacks show the block's own share of each port's paths, the figure that the model's arcs stand for.
 set corner $::env(CORNER)
+set level $::env(LEVEL)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
@@ -9,10 +10,10 @@ define_corners $corner
 if {$::env(SOURCE) eq "model"} {
   read_liberty $::env(MODEL)
   read_verilog $::env(WRAPPER)
-  link_design vfe_top_model
+  link_design ${level}_model
 } else {
   set aged $::env(LONGLIFE_DIR)
-  set slice $::env(SLICE_VIEWS)/vfe_slice_$corner.lib
+  set slice [expr {$level eq "vfe_top" ? "$::env(SLICE_VIEWS)/vfe_slice_$corner.lib" : ""}]
   if {$corner eq "slow_1p08V_125C_aged"} {
     set libs [concat $aged/sg13g2_stdcell_$corner.lib [lmap sram $srams {string cat $aged/${sram}_$corner.lib}]]
   } else {
@@ -24,22 +25,30 @@ if {$::env(SOURCE) eq "model"} {
     read_liberty $lib
   }
   read_verilog $::env(NETLIST)
-  link_design vfe_top
+  link_design $level
   read_spef $::env(SPEF)
 }
 
-# write_timing_model leaves the derates out of its arcs, so both sessions time without them.
+# Derates
+# Both sides are timed as the chip times them, with the interfaces' 5% derates on cell and net delays, which
+# act on the model's delay arcs and not on its check arcs.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 
 # Clocks and ports
 create_clock -name clk_core -period 8.68 [get_ports clk_core]
-create_clock -name clk_ahb -period 10.0 [get_ports clk_ahb]
+if {$level eq "vfe_top"} {
+  create_clock -name clk_ahb -period 10.0 [get_ports clk_ahb]
+}
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_load 0.020 [all_outputs]
 proc names {objects} {
   return [lmap object $objects {get_full_name $object}]
 }
-set ahb_ports [names [get_ports {ahb_* rst_ahb_n scan_in[11] scan_out[11]}]]
+set ahb_ports [expr {$level eq "vfe_top" ? [names [get_ports {ahb_* rst_ahb_n scan_in[11] scan_out[11]}]] : {}}]
 set data_inputs [get_ports [lsearch -all -inline -not -regexp [names [all_inputs]] {^(clk_core|clk_ahb|scan_en|test_mode)$}]]
 foreach port [concat $data_inputs [all_outputs]] {
   set clock [expr {[get_full_name $port] in $ahb_ports ? "clk_ahb" : "clk_core"}]

@@ -98,6 +98,11 @@ source $block_dir/setup.tcl
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 
+# write_timing_model sets the port budgets aside, and the derates below need inputs without them, since the
+# budgets count from the clock tree and a reference pin's delay can't be unset. So they are not read.
+rename set_input_delay sdc_set_input_delay
+proc set_input_delay {args} {}
+
 # The routed block is timed with its tree and extracted parasitics, a block after the tree or the global route
 # with its tree and estimated parasitics. A placed block, as CI writes it for the top's early checks, has
 # ideal clocks and placement estimates.
@@ -116,4 +121,97 @@ if {$source eq "6_final"} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
+rename set_input_delay {}
+rename sdc_set_input_delay set_input_delay
 write_timing_model -scene $view -library_name ${block_name}_$view -cell_name $block_name $view_dir/${block_name}_$view.lib
+
+# Derates in the check arcs
+# write_timing_model sets the derates aside while it times the block, and a chip's derates act on delay arcs
+# only, so the setup and hold arcs would come out without them. Each arc is moved here by the change in its
+# input's slack when the derates are taken off. The slack of an input holds every path from it, so the
+# largest margin of the arc moves by exactly that change. A copy without the derates is kept for the model
+# check's planted fault.
+proc input_slacks {ports} {
+  set slacks [dict create]
+  foreach port $ports {
+    set figures {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend figures [get_property $port $property]
+    }
+    dict set slacks [get_full_name $port] $figures
+  }
+  return $slacks
+}
+
+set lib $view_dir/${block_name}_$view.lib
+set handle [open $lib]
+set lines [split [read $handle] \n]
+close $handle
+file copy -force $lib $view_dir/${block_name}_${view}_no_derate.lib
+
+# Each input with a check arc arrives at time 0 against the clocks of its arcs, as the model is timed.
+set related [dict create]
+set pin ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {related_pin : "([^"]+)";} $line -> clock_pin]} {
+    set clock_name $clock_pin
+  } elseif {[regexp {timing_type : (setup|hold)_(rising|falling);} $line]} {
+    dict set related $pin $clock_name 1
+  }
+}
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] $clock
+  }
+}
+dict for {pin clocks} $related {
+  set option {}
+  foreach clock_pin [dict keys $clocks] {
+    set_input_delay 0 -clock [dict get $clock_of $clock_pin] {*}$option [get_ports $pin]
+    set option -add_delay
+  }
+}
+set derated [input_slacks [get_ports [dict keys $related]]]
+unset_timing_derate
+set plain [input_slacks [get_ports [dict keys $related]]]
+
+set pin ""
+set check ""
+set moved 0
+set output {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {timing_type : (setup|hold)_(rising|falling);} $line -> kind]} {
+    set check $kind
+  } elseif {[regexp {timing_type :} $line]} {
+    set check ""
+  } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
+    set edge_index [expr {($check eq "hold" ? 2 : 0) + ($edge eq "fall" ? 1 : 0)}]
+    if {![dict exists $plain $pin]} {
+      utl::error FLW 904 "$pin has a $check arc in $lib but no slack."
+    }
+    set before [lindex [dict get $plain $pin] $edge_index]
+    set after [lindex [dict get $derated $pin] $edge_index]
+    if {![string is double -strict $before] || ![string is double -strict $after] ||
+        abs($before) > 1e6 || abs($after) > 1e6} {
+      utl::error FLW 905 "$pin has a $check arc but no $edge slack to move it by ($before, $after)."
+    }
+    set shift [expr {$before - $after}]
+  } elseif {$check ne "" && [info exists shift] && [regexp {^(\s*)values\("([-0-9.eE]+)"\);} $line -> indent value]} {
+    set line [format {%svalues("%.5f");} $indent [expr {$value + $shift}]]
+    unset shift
+    incr moved
+  }
+  lappend output $line
+}
+if {$moved == 0} {
+  utl::error FLW 906 "No check arc of $lib was moved by the derates."
+}
+set handle [open $lib w]
+puts -nonewline $handle [join $output \n]
+close $handle
+utl::info FLW 907 "Derates moved $moved check arc values of $lib."
