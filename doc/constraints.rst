@@ -64,8 +64,12 @@ Common settings
      - 20 fF on every output
 
 Note that OpenSTA applies the 0.6 ns clock limit neither to ideal clocks nor to propagated ones, where
-it checks clock pins against the 1.2 ns data limit. The clock tree's transition must therefore be
-checked on its own after clock tree synthesis.
+it checks clock pins against the 1.2 ns data limit, and so does sign-off's electrical check. The
+clock limit is measured instead by ``make clock-transition-slice`` and ``make clock-transition-top``
+(``scripts/check_clock_transition.tcl``). They time each routed level at the aged slow corner with
+its extracted parasitics and fail on any pin of the clock network over 0.6 ns. That covers the clock
+ports, trunks, taps, the slice spine, clock gates, the SRAMs' and slices' clock pins and the register
+clock pins.
 
 Corners
 -------

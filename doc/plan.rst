@@ -949,6 +949,13 @@ gives 1.69 ns at most (run 27). We keep the tree as it is. A shallower tree need
 the RTL fixes, and the 5% derate on the part of a crossing's clock paths that the top and the slice
 do not share costs about 0.08 ns.
 
+The tree builder places its buffers as if the macros were not there, and its wire repair judges
+clock nets against the 1.2 ns data limit. A branch from the channel north of the slice row to leaf
+buffers in the south strip was therefore routed 3.5 mm around the slices at 0.83 ns of transition
+(run 48, global route). Every clock net whose loads lie on the far side of the slice row from its
+driver, the taps' trunks included, is given two repeaters in the slice gap nearest those loads, one at
+each end of the gap.
+
 The tree builder's own tree over the four slice clock pins kept its arrival but not its shape: two
 16x buffers each drove a net across the slice row, up to 2 mm, and the slices' clock pins saw 0.79
 and 0.93 ns of transition (run 28). ``flow/vfe_top/clock.tcl`` therefore drives the slice pins by a

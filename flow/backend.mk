@@ -101,6 +101,26 @@ check-trunks-grt-fault-%: $(BUILD)/vfe_%/5_1_grt.odb scripts/check_clock_trunks.
 	done
 	@echo "check_clock_trunks caught every planted fault in the global route of vfe_$*"
 
+# Clock transition at the aged slow corner
+# The report stays on failure, and the .ok stamp marks a pass.
+$(BUILD)/%/reports/clock_transition.ok: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.spef scripts/check_clock_transition.tcl \
+    $(session_inputs)
+	$(call openroad,clock_transition) scripts/check_clock_transition.tcl
+	touch $@
+
+# The same check with 2 pF on one leaf net must fail on that net's pins.
+check-clock-transition-fault-%: $(BUILD)/vfe_%/6_final.odb $(BUILD)/vfe_%/6_final.spef scripts/check_clock_transition.tcl
+	@mkdir -p $(BUILD)/vfe_$*/logs
+	@if env BLOCK=vfe_$* BUILD_DIR=$(BUILD)/vfe_$* FLOW_DIR=flow NUM_THREADS=$(NUM_THREADS) LONGLIFE_DIR=$(LONGLIFE) \
+	    SDC_FILE=$(CONSTRAINTS)/vfe_$*/func.sdc FAULT=1 REPORT=clock_transition_faults.txt \
+	    $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(BUILD)/vfe_$*/logs/clock_transition_fault.log \
+	    scripts/check_clock_transition.tcl > /dev/null; then \
+	  echo "check_clock_transition passed vfe_$* with a loaded leaf net"; exit 1; \
+	fi
+	@grep -E "^FAIL \S+ leaf transition [0-9.]+ ns over 0.6 ns" $(BUILD)/vfe_$*/reports/clock_transition_faults.txt || \
+	  { echo "check_clock_transition failed vfe_$* for another reason"; exit 1; }
+	@echo "check_clock_transition caught the loaded leaf net in vfe_$*"
+
 # Short names
 cts-%: $(BUILD)/vfe_%/4_cts.odb ;
 global-route-%: $(BUILD)/vfe_%/5_1_grt.odb ;
@@ -109,3 +129,4 @@ eco-%: $(BUILD)/vfe_%/5_3_eco.odb ;
 final-%: $(BUILD)/vfe_%/6_final.gds ;
 check-trunks-%: $(BUILD)/vfe_%/reports/check_clock_trunks.ok ;
 check-trunks-grt-%: $(BUILD)/vfe_%/reports/check_clock_trunks_5_1_grt.ok ;
+clock-transition-%: $(BUILD)/vfe_%/reports/clock_transition.ok ;

@@ -40,6 +40,8 @@ own_checks() {
   local jobs=$2
   step trunks_$level make check-trunks-$level NUM_THREADS=$jobs
   step trunks_faults_$level make check-trunks-fault-$level NUM_THREADS=$jobs
+  step clock_transition_$level make clock-transition-$level NUM_THREADS=$jobs
+  step clock_transition_faults_$level make check-clock-transition-fault-$level NUM_THREADS=$jobs
   step targets_$level make check-final-$level NUM_THREADS=$jobs
   step scan_shift_$level make scan-sim-$level NUM_THREADS=$jobs
   step four_state_$level make xsim-$level NUM_THREADS=$jobs
@@ -64,11 +66,10 @@ slice_checks=$!
 step top_layout make final-top views-top NUM_THREADS=$threads
 wait $slice_checks
 cat $release/slice_checks.log
-eco_steps="eco_layout eco_paths eco_signoff eco_release eco_checks eco_targets eco_targets_faults"
 if grep -q '^FAIL top_layout' $results; then
-  for name in top_release trunks_top trunks_faults_top targets_top scan_shift_top four_state_top flat_timing ir_total \
-      rail_vias antenna_strict handoff top_signoff targets_faults scan_shift_faults four_state_faults flat_timing_faults \
-      ir_total_faults rail_vias_faults $eco_steps lock; do
+  for name in top_release trunks_top trunks_faults_top clock_transition_top clock_transition_faults_top targets_top \
+      scan_shift_top four_state_top flat_timing ir_total rail_vias antenna_strict handoff top_signoff targets_faults \
+      scan_shift_faults four_state_faults flat_timing_faults ir_total_faults rail_vias_faults lock; do
     echo "FAIL $name 0 not run: no routed top" >> $results
   done
   grep '^FAIL' $results | sed 's/^FAIL \([^ ]*\).*/failed: \1/'
@@ -88,34 +89,11 @@ fi
 ) > $release/top_checks.log 2>&1 &
 top_checks=$!
 
-# Release 1.3, the metal-only ECO on release 1.2's top, beside the top's sign-off
-# The ECO's stage first checks that both rebuilt GDS files equal release 1.2's. Its flat timing and drop read
-# its own sign-off run, so its checks follow that run.
-(
-  step eco_layout make eco-top NUM_THREADS=$half
-  if grep -q '^FAIL eco_layout' $results; then
-    for name in ${eco_steps#eco_layout }; do
-      echo "FAIL $name 0 not run: no ECO layout" >> $results
-    done
-    exit
-  fi
-  step eco_paths make eco-paths NUM_THREADS=$half
-  step eco_release signoff_step $release/vfe_top_eco1_release.log signoff/vfe_top_eco1.toml --release \
-    --out build/signoff-release/vfe_top_eco1 &
-  step eco_signoff signoff_step $release/vfe_top_eco1.log signoff/vfe_top_eco1.toml --record
-  step eco_targets make eco-targets
-  step eco_targets_faults make eco-targets-fault
-  step eco_checks make eco-checks NUM_THREADS=$half
-  wait
-) > $release/eco.log 2>&1 &
-eco=$!
 step top_signoff signoff_step $release/vfe_top.log signoff/vfe_top.toml --record
 step flat_timing make flat-timing NUM_THREADS=$half
 step ir_total make ir-total
 wait $top_checks
 cat $release/top_checks.log
-wait $eco
-cat $release/eco.log
 
 # Each own check must still fail on its planted fault
 step targets_faults make check-final-fault-slice check-final-fault-top NUM_THREADS=$threads

@@ -159,6 +159,86 @@ proc split_long_leaves {} {
   utl::info FLW 515 "$nets clock nets with registers wider than $::leaf_span um split with $copies buffer copies."
 }
 
+# Branches across the slice row
+# The tree builder measures wires as if the macros were not there, and its wire repair judges clock nets
+# against the 1.2 ns data limit, since OpenSTA does not apply the 0.6 ns clock limit. A branch buffer in the
+# channel north of the bank row 3 then drove five leaf buffers in the south strip, and the global route took
+# that net 3.5 mm around the slices, up to TopMetal1, at 0.83 ns of transition at the aged slow corner. The
+# taps to the order RAMs crossed the row in the same way (0.65 ns). Loads on the far side of the slice row
+# from their driver are therefore moved to a pair of repeaters in the gap between two slices nearest to them,
+# one at each end of the gap. The tree's own nets get them before the taps and each tap's trunk as it is
+# made, so that the taps are aimed with the repeaters in place.
+proc cross_slice_row {} {
+  set block [ord::get_db_block]
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [repeat_across_slice_row $net]} {
+      incr nets
+    }
+  }
+  utl::info FLW 524 "$nets clock nets across the slice row given a repeater pair in a slice gap."
+}
+
+proc repeat_across_slice_row {net} {
+  set block [ord::get_db_block]
+  set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "vfe_slice" ? $inst : [continue]}}]]
+  set bottom [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMin}]]
+  set top [tcl::mathfunc::max {*}[lmap slice $slices {[$slice getBBox] yMax}]]
+  set gaps {}
+  foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
+    lappend gaps [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  }
+  set clearance [ord::microns_to_dbu 10]
+
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [string match *_row_near [[$driver getInst] getName]]} {
+    return 0
+  }
+  set driver_y [[$driver getBBox] yMin]
+  if {$driver_y > $bottom && $driver_y < $top} {
+    return 0
+  }
+  set north [expr {$driver_y >= $top}]
+  set far [lmap load $loads {
+    set y [[$load getBBox] yMin]
+    expr {($north ? $y <= $bottom : $y >= $top) ? $load : [continue]}
+  }]
+  if {[llength $far] == 0} {
+    return 0
+  }
+
+  lassign [centre $far] x
+  set gap [lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $gaps] 0]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set input $net
+  foreach end {near far} y [list [expr {$north ? $top + $clearance : $bottom - $clearance}] \
+      [expr {$north ? $bottom - $clearance : $top + $clearance}]] {
+    set name "[$net getName]_row_$end"
+    set repeater [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    $repeater setLocation $gap $y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm X] connect $output
+    set input $output
+  }
+  foreach load $far {
+    $load disconnect
+    $load connect $input
+  }
+  return 1
+}
+
 # Half perimeter of a group of pins, and its centre
 proc span {pins} {
   set boxes [lmap pin $pins {$pin getBBox}]
@@ -364,6 +444,7 @@ proc port_register_spread {port_names} {
 proc tap_clock_sinks {} {
   set block [ord::get_db_block]
   set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+  cross_slice_row
   split_long_leaves
   set spine_sink [drive_slice_clocks]
   remove_unloaded_buffers
@@ -558,6 +639,7 @@ proc tap_clock_sinks {} {
         [$cell findITerm X] connect $tap_net
         $iterm disconnect
         $iterm connect $tap_net
+        repeat_across_slice_row $trunk_net
         dict set cells $name [list $root $cell]
         incr count
       } else {
@@ -585,6 +667,7 @@ proc tap_clock_sinks {} {
   }
 
   # Arrivals reached
+  cross_slice_row
   estimate_parasitics -placement
   set targets [sink_targets $sinks $port_names $register_median $spine_target $radius $early]
   puts $report "\n[format "%-60s %8s %8s" sink target arrival]"
