@@ -208,6 +208,3 @@ include flow/sim.mk
 include flow/tests.mk
 include flow/handoff.mk
 include flow/pictures.mk
-include flow/eco.mk
-include flow/eco_picture.mk
-include flow/eco_checks.mk

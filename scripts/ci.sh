@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench, coverage and mutants at both levels, the ECO's patched bench, the unit tests, the slice through global placement, early sign-off, floorplan targets
+# Landing checks: lock, design, bench, coverage and mutants at both levels, the unit tests, the slice through global placement, early sign-off, floorplan targets
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,11 +42,6 @@ slice_function=$!
 signoff_step build/ci/top_function.log signoff/vfe_top.toml --only lock,design,bench,coverage,mutants > /dev/null 2>&1 &
 top_function=$!
 
-# The ECO's patched RTL and bench are a copy under build/ with the patch applied
-step eco_sources make -s eco-sources
-signoff_step build/ci/eco_function.log signoff/vfe_top_eco1.toml --only lock,design,bench > /dev/null 2>&1 &
-eco_function=$!
-
 step unit_tests make -s test-units
 step slice_flow make ci-flow NUM_THREADS=$threads
 step slice_early signoff_step build/ci/slice_early.log signoff/vfe_slice.toml --early build/vfe_slice/3_1_global_place.odb
@@ -60,8 +55,6 @@ step slice_function wait $slice_function
 cat build/ci/slice_function.log
 step top_function wait $top_function
 cat build/ci/top_function.log
-step eco_function wait $eco_function
-cat build/ci/eco_function.log
 
 echo
 for name in "${failures[@]}"; do
