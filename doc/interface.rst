@@ -237,11 +237,10 @@ A write takes effect at the end of its data phase, so a read of the same registe
 transfer returns the new value. Word offsets that are not listed below read 0 and ignore writes with
 OKAY. Reserved bits read 0.
 
-Release 1.2 answered a word write to a read-only register with OKAY and ignored it, and its ``ID``
-read 0x56464501. Release 1.3 is the metal-only change that makes such a write an ERROR and raises the
-revision in ``ID``. The read-only write is decoded in the address phase with the size and alignment
-checks, so its response has the same timing as theirs, back to back with legal transfers and in the
-first cycle after ``rst_ahb_n`` rises.
+The read-only write is decoded in the address phase with the size and alignment checks, so its
+response has the same timing as theirs, back to back with legal transfers and in the first cycle
+after ``rst_ahb_n`` rises. Release 1.2 answered such a write with OKAY and ignored it, and its ``ID``
+read 0x56464501.
 
 While ``rst_ahb_n`` is 0, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and transfers are ignored. A
 transfer whose address phase is in the first ``clk_ahb`` cycle after ``rst_ahb_n`` rises is served

@@ -516,7 +516,7 @@ module tb_top;
 
     // Reset values and the load after reset
     $display("reset values");
-    ahb_expect(12'h000, 32'h5646_4501);
+    ahb_expect(12'h000, 32'h5646_4502);
     configs.push_back('{ctrl: 3'b000, coh_min: 10'd0, geom: 128'd0});
     wait_update();
     ahb_expect(12'h004, 32'd0);
