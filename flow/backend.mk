@@ -30,11 +30,12 @@ $(BUILD)/%/5_3_eco.inputs: $(BUILD)/%/5_2_route.odb flow/stages/route_eco.tcl fl
     $(session_inputs) FORCE
 	$(call stamp,$(BUILD)/$*/5_2_route.spef)
 
-# A round's new route moves the clock wires and other nets beside the repairs, so up to two more rounds follow
-# on the ECO's own output. A round that finds nothing to repair copies its input.
+# A round's new route moves the clock wires and other nets beside the repairs, so up to three more rounds follow
+# on the ECO's own output. A round that finds nothing to repair copies its input. The antenna diodes of the
+# third round put the scan enable's branch at 1.26 ns, and a fourth round repaired it (run 48).
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.inputs
 	$(call openroad,5_3_eco) flow/stages/route_eco.tcl
-	for round in 2 3; do \
+	for round in 2 3 4; do \
 	  for extension in odb spef; do mv $(BUILD)/$*/5_3_eco.$$extension $(BUILD)/$*/5_3_eco_before_$$round.$$extension; done; \
 	  $(call openroad,5_3_eco_round_$$round,ECO_FROM=5_3_eco_before_$$round) flow/stages/route_eco.tcl; \
 	done
