@@ -36,7 +36,7 @@ module vfe_ahb_regs
   // Core side, not yet synchronized
   input  logic                    update_ack,
   input  logic                    core_busy,
-  input  logic                    core_loaded,
+  input  logic                    load_request,
   input  logic [1:0]              error_req,
   output logic [1:0]              error_ack,
   input  logic [31:0]             snapshot_tiles,
@@ -145,7 +145,7 @@ module vfe_ahb_regs
   // Core synchronizers
   logic       ack_sync;
   logic       busy_sync;
-  logic       loaded_sync;
+  logic       request_sync;
   logic [1:0] error_req_sync;
 
   vfe_sync #(
@@ -153,8 +153,8 @@ module vfe_ahb_regs
   ) u_core_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in ({error_req, core_loaded, core_busy, update_ack}),
-    .sync_out ({error_req_sync, loaded_sync, busy_sync, ack_sync})
+    .async_in ({error_req, load_request, core_busy, update_ack}),
+    .sync_out ({error_req_sync, request_sync, busy_sync, ack_sync})
   );
 
   // Hold-off after reset
@@ -188,7 +188,7 @@ module vfe_ahb_regs
   assign update_write = ctrl_write & ahb_hwdata[3];
   assign handshake_idle = ~update_req & ~update_wait & holdoff_done & ~busy_sync & ~ack_sync;
   assign software_start = handshake_idle & (update_write | update_queued);
-  assign load_start = handshake_idle & ~loaded_sync;
+  assign load_start = handshake_idle & request_sync;
   assign reset_values = load_start & ~software_start & ~committed;
   assign transfer_load = software_start | reset_values;
   assign ack_seen = update_req & ack_sync;

@@ -22,7 +22,7 @@ module vfe_cfg_core
   input  logic [GEOM_BITS-1:0]    transfer_geom,
   output logic                    update_ack,
   output logic                    core_busy,
-  output logic                    core_loaded,
+  output logic                    load_request,
 
   // Datapath
   input  logic                    drained,
@@ -58,10 +58,10 @@ module vfe_cfg_core
   );
 
   // Update handshake
-  // core_loaded low is the core's own load request, a level from the first cycle after the reset's release
-  // to the load. The reset sets it, so the AHB side starts no handshake while the core is held in reset and
-  // a software request made then serves the load after the release. It crosses into clk_ahb straight from
-  // its flop.
+  // The core's own load request is a level from the first cycle after the reset's release to the load, so
+  // the AHB side starts no handshake while the core is held in reset, and a software request made then
+  // serves the load after the release. It crosses into clk_ahb straight from its flop, which the reset
+  // clears, so no inverter stands between the flop and the synchronizer.
   logic shadow_load;
   logic request_gone;
   logic released;
@@ -73,12 +73,12 @@ module vfe_cfg_core
     if (!rst_n) begin
       core_busy <= 1'b0;
       update_ack <= 1'b0;
-      core_loaded <= 1'b1;
+      load_request <= 1'b0;
       released <= 1'b0;
     end else begin
       core_busy <= (core_busy | req_sync) & ~request_gone;
       update_ack <= (update_ack | shadow_load) & ~request_gone;
-      core_loaded <= (core_loaded & released) | shadow_load;
+      load_request <= (load_request | ~released) & ~shadow_load;
       released <= 1'b1;
     end
   end

@@ -357,7 +357,7 @@ module vfe_top
   // Configuration, AHB side
   logic                    update_req;
   logic                    update_ack;
-  logic                    core_loaded;
+  logic                    load_request;
   logic                    transfer_enable;
   logic                    transfer_alias_en;
   logic                    transfer_parity_inject;
@@ -390,7 +390,7 @@ module vfe_top
     .transfer_geom          (transfer_geom),
     .update_ack             (update_ack),
     .core_busy              (core_busy),
-    .core_loaded            (core_loaded),
+    .load_request           (load_request),
     .error_req              (error_req),
     .error_ack              (error_ack),
     .snapshot_tiles         (snapshot_tiles),
@@ -410,7 +410,7 @@ module vfe_top
     .transfer_geom          (transfer_geom),
     .update_ack             (update_ack),
     .core_busy              (core_busy),
-    .core_loaded            (core_loaded),
+    .load_request           (load_request),
     .drained                (drained),
     .cfg_enable             (cfg_enable),
     .cfg_alias_en           (cfg_alias_en),

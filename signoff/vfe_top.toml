@@ -114,8 +114,8 @@ reason = "update request and error acknowledges from the AHB side into u_cfg.u_a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.update_ack", "core_busy", "core_loaded", "error_req"]
-reason = "update acknowledge, busy and loaded levels and error requests from the core into u_ahb.u_core_sync"
+from = ["u_ahb.update_ack", "core_busy", "load_request", "error_req"]
+reason = "update acknowledge, busy and load request levels and error requests from the core into u_ahb.u_core_sync"
 
 [[crossing]]
 scheme = "qualified"

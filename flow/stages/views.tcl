@@ -167,6 +167,12 @@ foreach clock [all_clocks] {
     dict set clock_of [get_full_name $source] $clock
   }
 }
+# The inputs' own exceptions are set aside as well. The reset's maximum delay, which ignores clock latency,
+# would leave the derated clock tree out of the change, while the arc, like the chip's timing, takes in
+# the recovery check with its clock.
+foreach pin [dict keys $related] {
+  unset_path_exceptions -from [get_ports $pin]
+}
 dict for {pin clocks} $related {
   set option {}
   foreach clock_pin [dict keys $clocks] {
