@@ -168,6 +168,7 @@ proc split_long_leaves {} {
 # from their driver are therefore moved to a pair of repeaters in the gap between two slices nearest to them,
 # one at each end of the gap. The tree's own nets get them before the taps and each tap's trunk as it is
 # made, so that the taps are aimed with the repeaters in place.
+set ::row_repeaters 0
 proc cross_slice_row {} {
   set block [ord::get_db_block]
   set nets 0
@@ -200,7 +201,7 @@ proc repeat_across_slice_row {net} {
       lappend loads $iterm
     }
   }
-  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [string match *_row_near [[$driver getInst] getName]]} {
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [string match clkbuf_row_*_near [[$driver getInst] getName]]} {
     return 0
   }
   set driver_y [[$driver getBBox] yMin]
@@ -220,9 +221,10 @@ proc repeat_across_slice_row {net} {
   set gap [lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $gaps] 0]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
   set input $net
+  set index [incr ::row_repeaters]
   foreach end {near far} y [list [expr {$north ? $top + $clearance : $bottom - $clearance}] \
       [expr {$north ? $bottom - $clearance : $top + $clearance}]] {
-    set name "[$net getName]_row_$end"
+    set name "clkbuf_row_${index}_$end"
     set repeater [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
@@ -572,6 +574,7 @@ proc tap_clock_sinks {} {
   set cells [dict create]
   set aimed 0
   for {set pass 0} {$pass <= 4} {incr pass} {
+    cross_slice_row
     estimate_parasitics -placement
     set taps [lmap tap $taps {lreplace $tap 1 1 [arrival "[lindex $tap 3]/X"]}]
     set targets [sink_targets $sinks $port_names $register_median $spine_target $radius $early]
