@@ -258,11 +258,21 @@ arcs at every timed input, one clock-to-output arc at every output, and the two 
 The B-mode pass-through shows as setup and hold at ``bmode_in`` and clock-to-output at
 ``bmode_out`` on ``clk_core``, and the AHB ports have their arcs on ``clk_ahb`` only.
 
-The model check times every data port twice at each corner, once through the model and once through
-the routed netlist with its parasitics, with 0 ns port delays, and compares the worst slack port by
-port within 10 ps. Three properties of the models matter for the chip:
+``write_timing_model`` times the block without its derates, and a derate does not act on a check
+arc. Each setup and hold arc is therefore moved by the difference that the block's 5% cell and net
+derates (early 0.95, late 1.05) make to its input's slack, so the check arcs carry the derated clock
+insertion and input paths at every corner. The chip derates the model as it derates its own cells,
+with ``set_timing_derate -cell_delay`` and ``-net_delay``, which act on the clock-to-output and
+input-to-output arcs and leave the check arcs as they are. The chip should not add a
+``-cell_check`` derate for the block. The slice's views are written the same way.
 
-* The arcs carry no derate. The chip's derates apply to them as they would to the block's cells.
+The model check times every data port twice at each corner, once through the model and once through
+the routed netlist with its parasitics, with 0 ns port delays and both sides under the 5% derates,
+and compares the worst slack port by port within 10 ps. These properties of the models matter for the
+chip:
+
+* The delay arcs carry no derate, and the chip's derates apply to them as they would to the block's
+  cells. The check arcs carry the block's derates, as above.
 * Each output has only its latest arc, so the model cannot show how early an output changes, and
   hold at the chip's side of an output read from the model is optimistic, by several ns on the AHB
   read data, whose earliest and latest paths differ most. Hold of paths from the block's outputs must

@@ -1001,8 +1001,9 @@ A word write to ``ID``, ``TILES`` or ``PARITY_COUNT`` now gets the two-cycle ERR
 reads revision 0x02 (see the interface's register table). The same change repairs the two nets that
 the strict antenna check lists on release 1.2.
 
-Release 1.2's RTL, testbench and scripts stay as they are, so ``make`` still rebuilds its databases.
-The ECO is built on top of them:
+At c8026c2, release 1.2's RTL, testbench and scripts stay as they are, so ``make`` rebuilds its
+databases and builds the ECO on top of them. Later commits carry release 1.3's function in the RTL
+and leave the ECO's rules out of the build, so the ECO is built at c8026c2:
 
 - ``eco/release_1_3.patch`` changes ``vfe_ahb_regs.sv`` and the testbench. Make applies it to a copy
   in ``build/eco1/src``, and the ECO's design, ``designs/vfe_top_eco1.json``, names that copy.

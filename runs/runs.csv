@@ -84,3 +84,4 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 45_release_1_2_on_a_new_machine,2026-12-23,eac0f65,vfe_top,signoff,0.150,0.000,0.031,0,0,383029,GDS checksums committed in eco/release_1_2.sha256; OPEN on the die area besides lock and levels (from the slice's lock); strict antenna 6 gates up to 260.3 as in run 43
 46_release_1_3_eco,2026-12-23,c8026c2,vfe_top_eco1,signoff,0.142,0.000,0.031,0,0,383029,metal-only ECO on run 45's top; first mapping failed slew 1.289 ns on the NOR4 hop; final one SIGNOFF OPEN on the die area alone (31 pass); 0 cells changed; 7 spares; 21 nets rerouted; net12429 repaired and net12329 still 260.3
 47_release_1_3_build,2026-12-24,c8026c2,vfe_top_eco1,signoff,0.142,0.000,0.031,0,0,383029,make signoff from a fresh clone (143 min); base GDS match eco/release_1_2.sha256; ECO GDS byte for byte run 46's; SIGNOFF OPEN on the die area alone; 29 passed 7 failed all listed misses
+48_top_layout_core_load_clock_limit_models,2026-12-24,c389a5b,vfe_top,signoff,0.069,0.000,0.030,0,0,380752,not a release; crossings FAIL on the inverter after core_loaded (mended in f1282f8 and not laid out); port skew 0.308 ns; clock pins 0.520 ns top and 0.309 ns slice at the aged slow corner; flat crossing +0.036 ns; hand-off rst_core_n arc 0.125 ns (mended in f1282f8)

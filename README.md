@@ -14,29 +14,38 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
-Release 1.3 is **c8026c2**, built by run 47: `make signoff NUM_THREADS=8` from a fresh clone with an
-empty `build/`, which rebuilds release 1.2 and draws the ECO on it. Release 1.3 is a metal-only ECO on
-release 1.2's top: every cell stays where it is and only wires and vias change. A word write to `ID`,
-`TILES` or `PARITY_COUNT` now gets the ERROR response, `ID` reads revision 0x02, and one of the two
-nets of the strict antenna check is repaired. The slice is release 1.2's. The ECO's figures below come
-from run 46 (the ECO on run 45's rebuild of release 1.2) unless a row names another run. Run 47 gave
-the same GDS files and figures, ended with 29 steps passed and 7 failed, every failure a listed miss,
-and took 143 minutes. Main after c8026c2 differs from it only in documents, run records, the
-generated picture and comments of the strict antenna check.
+Release 1.3 (**c8026c2**, run 47) is the latest release: a metal-only ECO on release 1.2's top that
+answers a write to a read-only register with ERROR and reads `ID` revision 0x02. Its figures are in
+the tables below and in runs 46 and 47.
 
-* The ECO's sign-off (`signoff/vfe_top_eco1.toml`) is **SIGNOFF OPEN on its die-area goal alone**:
-  31 checks pass, `frozen`, `equiv`, `rtl`, the patched testbench and its planted decode fault among
-  them. Cells added, removed, moved and resized are all 0. Seven gates of spare group 23 carry the
-  change, and 21 nets are routed again (1,847 um of wire added). Setup is +0.142 ns, hold +0.031 ns.
-* `make eco-checks` runs release 1.2's own checks on the ECO's top: flat timing, the drop of both
-  levels, scan shift and four-state simulation of the ECO netlist, trunks, the floorplan targets, the
-  strict antenna check and the hand-off views (results in the tables below).
-* Release 1.2 (0a1542f, run 42) stays buildable, and `make` still rebuilds it: release 1.2's RTL,
-  testbench and scripts are unchanged on main, and the ECO's RTL and testbench change is the patch
-  `eco/release_1_3.patch`, applied to a copy under `build/eco1/`.
+Main after c8026c2 carries the changes for the next layout of the top, which **has not been built**
+at main's commit:
 
-All release 1.2 figures below come from run 42 unless a row names another run. Release 1.1
-(acbff57, run 33) stays buildable.
+* The RTL has release 1.3's register function, and the core's own configuration load after a core
+  reset is now requested only from the first `clk_core` cycle after the release, so an update that
+  software requests during the reset is the one loaded. The locked testbench's case for it fails on
+  release 1.3's RTL and passes now, with the whole bench (16 of 16), coverage and mutants.
+* `make clock-transition-slice` and `make clock-transition-top` measure every clock-network pin of the
+  routed levels at the aged slow corner against 0.6 ns, each with a planted fault. They stand in for
+  sign-off's electrical check, which holds clock pins to the 1.2 ns data limit because OpenSTA does
+  not apply `set_max_transition -clock_path`. The slice's worst pin is 0.309 ns (run 48). The top's
+  tree stage gives clock nets across the slice row a pair of repeaters in a slice gap.
+* The timing models of both levels carry the block's derates in their setup and hold arcs, and the
+  model check times both sides with the derates, for the slice as well as the top. The models
+  without them fail that check at every input group.
+* The routed timing ECO runs a fourth round, and release 1.3's ECO is out of the build and CI. Its
+  patch, scripts and configuration stay in `eco/`, `flow/eco*.mk`, `flow/stages/metal_eco.tcl` and
+  `signoff/vfe_top_eco1.*`, and run at c8026c2.
+
+Run 48 laid out the top at c389a5b, one step short of main: setup +0.069 ns, hold +0.030 ns, port
+skew 0.308 ns, the worst clock pin 0.520 ns at the aged slow corner, flat timing met with the
+closest crossing at +0.036 ns, and the slice signed off again. Its sign-off failed only the
+crossings check, on an inverter that synthesis put between the first form of the load request and
+its synchronizer. f1282f8 mends that in the RTL, and it has not been laid out
+(`runs/48_top_layout_core_load_clock_limit_models.rst`).
+
+All release 1.2 figures below come from run 42 unless a row names another run. Releases 1.1 to 1.3
+are built at their own commits (see Releases).
 
 Release 1.2 takes the slice of the area recovery (flop sharing, a byte-wide result port, a one-entry
 result buffer and tie cells shared in 80 um tiles), whose RTL is frozen at **493790b**, and rebuilds
@@ -90,7 +99,8 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 42 |
 | setup slack | 0 or better | +0.716 ns | run 42 |
 | hold slack | 0 or better | +0.047 ns (fast corner), +0.238 ns (slow corner) | run 42 |
-| slew, capacitance, fanout | 1.2 ns data, 0.6 ns clock, fanout 8 | no pin over | run 42 |
+| slew, capacitance, fanout | 1.2 ns data, fanout 8 | no pin over | run 42 |
+| clock transition at the aged slow corner | 0.6 ns | 0.309 ns (`clkbuf_0_u_lane.gclk_sums_clone_0/A`), from `make clock-transition-slice`, which stands in for sign-off here | run 48 (release 1.2's slice) |
 | DRC, LVS | clean | 0 violations, LVS pass | run 42 |
 | static IR drop | 0.5% (of 3%) | 0.060% (0.72 mV) | run 42 |
 | outline | near square, at most 648,000 um2 | 765.60 x 767.34 um, 587,476 um2 | run 42 |
@@ -102,36 +112,14 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | cells at synthesis | about 16,000 | 18,795 logic cells, 2,434 flops | 493790b |
 | power (workload, typical) | | 23.26 mW | run 42 |
 
-| top target (release 1.1) | specification | measured | source |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | OPEN: 30 checks pass; the die-area goal is open | run 34 |
-| setup slack | 0 or better | +0.078 ns | run 34 |
-| hold slack | 0 or better | +0.033 ns (fast corner), +0.139 ns (slow corner) | run 34 |
-| slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | no pin over | run 34 |
-| clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 51 ps at typical | run 34 |
-| clock skew at port registers | 0.5 ns | 0.379 ns | run 34 |
-| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 34 |
-| equivalence, gate-level simulation, crossings | pass | pass | run 34 |
-| slices signed off (levels) | the slice's whole run passes | pass on the signed-off slice's GDS and RTL | run 34 |
-| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.18% VDD (2.18 mV); with the slice 3.14 mV VDD, 2.47 mV VSS | run 34, `make ir-total` |
-| flat timing with the slices' netlists and SPEF | every endpoint met | setup +0.048 ns (crossing); hold +0.033 ns at fast, +0.139 ns at slow | `make flat-timing`, run 34 |
-| outline | about 3:2, at most 6,500,000 um2 | 3429.60 x 2196.18 um, 1.56:1, 7.53 mm2 (three arrangements studied, run 25) | run 34 |
-| own-logic utilization | 50% | 19.3% of the free rows at placement | `make check-top`, run 24 |
-| slice channels | 40 um at most | 39.84 um | `make check-final-top`, run 30 |
-| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 269 trunks | `make check-trunks-top`, run 34 |
-| scan shift, four-state simulation | pass | pass on the routed netlist | run 34 |
-| hand-off views and their checks | pass | pass, with a planted fault caught by each | `make handoff`, run 34 |
-| own cells at synthesis | about 10,000 | 7,279 logic cells, 2,647 flops | c6e376f |
-| power (workload, typical) | | 138.8 mW with the four slices | run 34 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% lines, 98.5% branches; 29 of 30 and 19 of 20 | run 30 |
-
 | top target (release 1.2) | specification | measured | source |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 30 checks pass; the die-area goal is open | run 42 |
 | setup slack | 0 or better | +0.150 ns | run 42 |
 | hold slack | 0 or better | +0.031 ns (fast corner), +0.226 ns (slow corner) | run 42 |
 | slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | no pin over | run 42 |
-| clock slew | 0.6 ns at the aged slow corner, 150 ps at typical | 54 ps at typical | run 42 |
+| clock slew at typical | 150 ps | 54 ps | run 42 |
+| clock transition at the aged slow corner | 0.6 ns | not measured in release 1.2; 0.520 ns on run 48's layout (`make clock-transition-top`) | run 48 |
 | clock skew at port registers | 0.5 ns | 0.362 ns (slow), 0.259 ns (typical), 0.206 ns (fast) for `clk_core`; 0.409 ns (slow) for `clk_ahb` | run 42 |
 | DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 42 |
 | antennas with diffusion counted only where it is joined | the kit's limits | **2 nets over**: cumulative ratios 260 and 208 against 200, at SRAM inputs | `make antenna-strict-top`, run 43 |
@@ -173,6 +161,12 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
 | bench | every run passes | 16 of 16 bench items | run 42 |
 
+Closed on main after c8026c2: the core-reset load mend in the RTL with the locked testbench, coverage
+and mutants; the clock transition checks of both levels with their planted faults; timing models with
+the derates in their check arcs and a model check that times both sides with them, at both levels;
+the specification's accuracy figures from the model, the queued and idle update bounds and the rules
+that were not stated; release 1.3's ECO out of the build and CI.
+
 Closed: release 1.3 (c8026c2): the metal-only ECO on release 1.2's top, its sign-off OPEN on the
 die-area goal alone with `frozen`, `equiv`, `rtl` and the patched testbench passing, no cell added,
 moved, resized or removed, the register change on seven spare gates with every changed path met,
@@ -204,14 +198,22 @@ Open, each with a row in `signoff/pending`:
 
 Open without a row:
 
+* The next layout of the top, at main's commit, has not been built. Its tree stage puts the vector
+  output's clock gate 0.589 ns after its target and the port registers from -0.330 to +0.593 ns of
+  their mean (estimate), because the taps' first estimate does not count the repeater pair on a
+  trunk across the slice row (run 48's record).
+* The tree stage's clock gates drive their root buffer and its fanout copy from a single-strength
+  gate cell: the gate of `GEOM0` reached 0.479 ns at the aged slow corner on run 48's layout, the
+  closest clock pin kind to 0.6 ns after the tap trunks (0.520 ns).
+
 * Release 1.3's read-only decode meets setup by 0.142 ns, from the word compares through the spare
   group and back to the NOR4 at the south edge (run 46). It is now the top's closest path.
 * The flow's own antenna rounds still judge a net as the flow's checker does, with the driver's
   diffusion counted at every layer, so they pass nets that the strict deck lists. Taking the strict
   judgement into them waits for the next base-layer build.
-* Flat timing meets its closest crossing, from channel 1's third column select into slice 0's lane
-  inputs, by 4 ps (run 42). The slice's timing view reads these paths about 0.1 ns better than flat
-  timing (run 41), so the top's own timing, which meets them at +0.150 ns, does not guard them.
+* Flat timing meets its closest crossing into slice 0's lane inputs by 4 ps in release 1.2 (run 42).
+  The slice's timing view read these paths about 0.1 ns better than flat timing (run 41) because it
+  carried no derate in its check arcs. With the derated views run 48's layout met it by 36 ps.
 * The tree stage leaves some sinks more than 0.1 ns from their targets by its own estimate (35 of 69
   in run 42, most of them SRAMs early), and its estimate put single port registers up to 0.18 ns
   from their routed arrivals about the mean on the build it was fitted to (run 41).
@@ -265,15 +267,14 @@ The test command, which CI runs on every landing, is
     scripts/ci.sh
 
 It writes the aged libraries, runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels and `--only lock,design,bench` on the ECO's patched testbench, runs the unit tests (`make test-units`), takes the slice through global placement with its constraints checked in both modes, runs
+levels, runs the unit tests (`make test-units`), takes the slice through global placement with its constraints checked in both modes, runs
 `signoff run --early` on the slice's placed database and on the top's synthesized netlist, places
 the slice and holds it to the floorplan and scan targets, and shows that the floorplan check fails
 on planted faults. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, in full
 and with `--release`, then the project's own checks and their planted faults, writes the hand-off
-views, draws release 1.3's ECO on the rebuilt top and runs its sign-off and checks, and ends with
-`signoff lock` (`scripts/signoff.sh`). It ends with `N passed, N failed`. Its time
+views, and ends with `signoff lock` (`scripts/signoff.sh`). It ends with `N passed, N failed`. Its time
 is a figure of the run and the machine, not of the block. At eight threads run 34 took 62 minutes,
 run 35 took 76 minutes on another machine (top layout 32, top sign-off 30), and a rebuild at 781138f on
 a third machine of 15 cores took 142 minutes (top layout 60, top sign-off 54). Run 40 took 98 minutes
@@ -288,10 +289,7 @@ Other targets:
 | `make final-top views-top` | the routed top with the slices' GDS merged in, and its LEF abstract and Liberty views, one corner a session |
 | `make eco-slice`, `make eco-top` | the timing ECO on the routed database (`5_3_eco.odb`), a copy when nothing fails |
 | `make handoff` | the hand-off views in `build/handoff/`: the top's abstract LEF, its Liberty at each corner, the netlists and per-corner SPEF of both levels, the stand-alone SDC of both modes, the slice's views, and their own checks with a planted fault each |
-| `make eco-top` | release 1.3: checks the rebuilt GDS files against `eco/release_1_2.sha256`, applies `eco/release_1_3.patch` to a copy in `build/eco1/src`, synthesizes it, compares the two register files, maps the change onto the spare gates of `flow/vfe_top/eco1_mapping.tcl` with every other net held (`flow/stages/metal_eco.tcl`) and writes the ECO's final files in `build/eco1/vfe_top` |
-| `make eco-paths`, `make eco-targets`, `make eco-targets-fault` | setup, hold and slew of every load on a net that the ECO routed; cells added, moved and resized, spares used and nets rerouted against release 1.2, and that check on a copy with a moved and a resized cell |
-| `make eco-checks` | release 1.2's own checks on the ECO's top, with their results in `build/eco1/` |
-| `make eco-picture` | `doc/vfe_top_eco1_region.png`, the register file's region with the used spares and the rerouted wires |
+| `make clock-transition-slice`, `make clock-transition-top` | every pin of the routed level's clock network at the aged slow corner with its extracted parasitics, against 0.6 ns; `make check-clock-transition-fault-slice` (and `-top`) must fail with one leaf net loaded by 2 pF |
 | `make antenna-strict-top` | the kit's antenna deck on the routed top's GDS, with diffusion (a diode or a driver) counted as protection only at the layers where it is already joined |
 | `make check-rail-vias-top` | the longest stretch of every Metal1 rail without a via, against 45 um |
 | `make check-slice`, `make check-top` | floorplan and scan targets on the placed block |
