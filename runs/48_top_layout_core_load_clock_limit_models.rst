@@ -95,4 +95,7 @@ port registers from -0.330 to +0.593 ns of their mean (estimate), a spread that 
 not have. The taps report puts the clock gate of the vector output 0.589 ns after its target, and
 four bank clock pins 0.24 to 0.36 ns after theirs. The taps' first estimate does not count the
 repeater pair that a trunk across the slice row now gets, and four passes did not bring those sinks
-back. Allowing for the pair in that estimate is the next step, ahead of the layout.
+back. A try that reckoned a source across the row with 0.3 ns for the pair, and then with the pair's
+measured delay, ended the tree stage with the port registers from -0.337 to +0.925 ns of their mean
+and 44 sinks off their targets, so it was not kept. The taps' convergence with the pair is the next
+step, ahead of the layout.
