@@ -241,6 +241,41 @@ proc repeat_across_slice_row {net} {
   return 1
 }
 
+# A moved tap root takes its trunk's repeater pair away with it, since the pair stands in the slice gap
+# that the old root needed: left in place it sent a trunk 256 um long around a gap 1 mm away, and the
+# vector output's gate came 0.59 ns late.
+proc drop_row_pair {cell trunk} {
+  set block [ord::get_db_block]
+  set input [$cell findITerm A]
+  set net [$input getNet]
+  set pair {}
+  while {$net ne $trunk} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_row_* [$driver getName]]} {
+      utl::error FLW 525 "[$cell getName] is not fed from its trunk through a repeater pair."
+    }
+    lappend pair $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $pair] == 0} {
+    return
+  }
+  $input disconnect
+  $input connect $trunk
+  foreach repeater $pair {
+    set output [[$repeater findITerm X] getNet]
+    [$repeater findITerm A] disconnect
+    [$repeater findITerm X] disconnect
+    odb::dbNet_destroy $output
+    odb::dbInst_destroy $repeater
+  }
+}
+
 # Half perimeter of a group of pins, and its centre
 proc span {pins} {
   set boxes [lmap pin $pins {$pin getBBox}]
@@ -649,6 +684,8 @@ proc tap_clock_sinks {} {
         [$root findITerm A] disconnect
         [$root findITerm A] connect $source_net
         $root setLocation [$tap_box xMin] [$tap_box yMin]
+        drop_row_pair $cell [[$root findITerm X] getNet]
+        repeat_across_slice_row [[$root findITerm X] getNet]
         incr aimed
       }
       incr moves
