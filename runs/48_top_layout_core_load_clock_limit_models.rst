@@ -99,3 +99,10 @@ back. A try that reckoned a source across the row with 0.3 ns for the pair, and 
 measured delay, ended the tree stage with the port registers from -0.337 to +0.925 ns of their mean
 and 44 sinks off their targets, so it was not kept. The taps' convergence with the pair is the next
 step, ahead of the layout.
+
+The cause was found in the taps report. The vector output's gate was first tapped from a source
+1.2 mm away across the row, so its trunk got a pair in a slice gap. The next pass moved the root to a
+source 256 um away on the gate's side, and the trunk still ran through the old pair, so the gate came
+0.59 ns late. In 50c0a22 a moved root drops the pair and gets a new one only if its trunk still
+crosses. The tree stage on the same placement then ends with the port registers from -0.239 to
++0.185 ns of their mean (estimate) and 36 sinks more than 0.1 ns from their targets.

@@ -198,10 +198,10 @@ Open, each with a row in `signoff/pending`:
 
 Open without a row:
 
-* The next layout of the top, at main's commit, has not been built. Its tree stage puts the vector
-  output's clock gate 0.589 ns after its target and the port registers from -0.330 to +0.593 ns of
-  their mean (estimate), because the taps' first estimate does not count the repeater pair on a
-  trunk across the slice row (run 48's record).
+* The next layout of the top, at main's commit, has not been built. Its tree stage alone was run on
+  the placement of f1282f8's RTL, which ends with the port registers from -0.239 to +0.185 ns of
+  their mean (estimate), once a moved tap root no longer keeps its trunk's old repeater pair (run
+  48's record).
 * The tree stage's clock gates drive their root buffer and its fanout copy from a single-strength
   gate cell: the gate of `GEOM0` reached 0.479 ns at the aged slow corner on run 48's layout, the
   closest clock pin kind to 0.6 ns after the tap trunks (0.520 ns).
