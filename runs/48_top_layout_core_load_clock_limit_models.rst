@@ -97,8 +97,7 @@ four bank clock pins 0.24 to 0.36 ns after theirs. The taps' first estimate does
 repeater pair that a trunk across the slice row now gets, and four passes did not bring those sinks
 back. A try that reckoned a source across the row with 0.3 ns for the pair, and then with the pair's
 measured delay, ended the tree stage with the port registers from -0.337 to +0.925 ns of their mean
-and 44 sinks off their targets, so it was not kept. The taps' convergence with the pair is the next
-step, ahead of the layout.
+and 44 sinks off their targets, so it was not kept.
 
 The cause was found in the taps report. The vector output's gate was first tapped from a source
 1.2 mm away across the row, so its trunk got a pair in a slice gap. The next pass moved the root to a
