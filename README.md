@@ -201,7 +201,9 @@ Open without a row:
 * The next layout of the top, at main's commit, has not been built. Its tree stage alone was run on
   the placement of f1282f8's RTL, which ends with the port registers from -0.239 to +0.185 ns of
   their mean (estimate), once a moved tap root no longer keeps its trunk's old repeater pair (run
-  48's record).
+  48's record). A global route at 50c0a22 then met setup within 8 ps, but the tap of bank row 0
+  column 0's `B_CLK` ran 3.1 mm from its root at 0.649 ns (estimate), so the taps' choice of source
+  needs a distance limit or repeaters on a long trunk before that layout can close.
 * The tree stage's clock gates drive their root buffer and its fanout copy from a single-strength
   gate cell: the gate of `GEOM0` reached 0.479 ns at the aged slow corner on run 48's layout, the
   closest clock pin kind to 0.6 ns after the tap trunks (0.520 ns).
