@@ -979,6 +979,14 @@ Metal4 and Metal5. A tap is sought by the delay that its buffer and wire add, 0.
 mm at the aged slow corner (run 28). The chosen taps and the arrivals reached are listed in
 ``reports/4_cts_taps.txt``.
 
+A tap's source is chosen by its arrival, and the source with the right arrival can be far from the
+sink. On one global route the trunk to bank row 0 column 0's ``B_CLK`` ran 3.1 mm from a root in
+the channel at x 2,712 um, at 0.649 ns of transition at the aged slow corner. Every stretch of a
+tap's chain longer than 1.5 mm, from its root through any slice-row pair to the tap buffer, is
+therefore cut into equal parts by 16x repeaters. They stand on the L-shaped path between the stretch's
+ends that crosses fewer macros, and one that falls on a macro is moved just outside its nearest edge.
+The taps' later passes time each trunk with its repeaters in place.
+
 Leaves must meet 150 ps of transition at the typical corner, which a leaf wire of a few hundred um
 already misses. A leaf whose registers and buffer spread over more than 150 um is cut into groups of
 neighbouring registers. The group nearest the buffer keeps it, and the buffer moves among those

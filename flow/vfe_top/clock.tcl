@@ -241,6 +241,134 @@ proc repeat_across_slice_row {net} {
   return 1
 }
 
+# Long trunks
+# A tap's source is chosen by arrival, and the nearest source with the right arrival can be far away: on one
+# global route the trunk of bank row 0 column 0's B_CLK ran 3.1 mm from a root in the channel at x 2,712 um,
+# and its transition was estimated at 0.649 ns at the aged slow corner, over the 0.6 ns clock limit. Each
+# stretch of a tap's chain, from its root through any slice-row pair to the tap buffer, that is longer than
+# trunk_stretch is therefore cut by repeaters into equal parts. They stand on the L-shaped path from the
+# stretch's driver to its load that crosses fewer macros, and a repeater that falls on a macro is moved just
+# outside it on the side nearest to it. The taps' later passes time the trunk with its repeaters in place.
+set ::trunk_stretch 1500
+set ::trunk_repeaters 0
+proc macro_boxes {} {
+  set boxes {}
+  set clearance [ord::microns_to_dbu 10]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+  return $boxes
+}
+
+proc inside_macro {boxes x y} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc outside_macros {boxes x y} {
+  set box [inside_macro $boxes $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x1 y1 x2 y2
+  set sides [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+    [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] step x y
+  return [list $x $y]
+}
+
+proc repeat_long_trunk {root cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set limit [ord::microns_to_dbu $::trunk_stretch]
+  set boxes [macro_boxes]
+  set load [$cell findITerm A]
+  set added 0
+  while {[$load getInst] ne $root} {
+    set net [$load getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 526 "[$net getName] on the tap chain of [$cell getName] has no driver."
+    }
+    set from [$driver getBBox]
+    set to [$load getBBox]
+    set x1 [$from xMin]
+    set y1 [$from yMin]
+    set x2 [$to xMin]
+    set y2 [$to yMin]
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set parts [expr {int(ceil(double($length) / $limit))}]
+    if {$parts > 1} {
+      # Points on both L-shaped paths, the horizontal leg first or the vertical leg first
+      set paths {}
+      foreach first {x y} {
+        set points {}
+        set hits 0
+        for {set k 1} {$k < $parts} {incr k} {
+          set along [expr {$length * $k / $parts}]
+          set dx [expr {abs($x2 - $x1)}]
+          set dy [expr {abs($y2 - $y1)}]
+          set sx [expr {$x2 >= $x1 ? 1 : -1}]
+          set sy [expr {$y2 >= $y1 ? 1 : -1}]
+          if {$first eq "x"} {
+            set x [expr {$x1 + $sx * min($along, $dx)}]
+            set y [expr {$y1 + $sy * max(0, $along - $dx)}]
+          } else {
+            set y [expr {$y1 + $sy * min($along, $dy)}]
+            set x [expr {$x1 + $sx * max(0, $along - $dy)}]
+          }
+          if {[inside_macro $boxes $x $y] ne ""} {
+            incr hits
+          }
+          lappend points [outside_macros $boxes $x $y]
+        }
+        lappend paths [list $hits $points]
+      }
+      set points [lindex [lsort -integer -index 0 $paths] 0 1]
+      # Repeaters from the load back to the driver
+      set output $net
+      foreach point [lreverse $points] {
+        lassign $point x y
+        set name "clkbuf_trunk_[incr ::trunk_repeaters]"
+        set repeater [odb::dbInst_create $block $master $name]
+        set input [odb::dbNet_create $block "${name}_net"]
+        $input setSigType CLOCK
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        foreach iterm [$output getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        [$repeater findITerm X] connect $output
+        [$repeater findITerm A] connect $input
+        set output $input
+        incr added
+      }
+    }
+    set load [[$driver getInst] findITerm A]
+    if {$load eq "NULL"} {
+      utl::error FLW 527 "[[$driver getInst] getName] on the tap chain of [$cell getName] has no input A."
+    }
+  }
+  return $added
+}
+
 # A moved tap root takes its trunk's repeater pair away with it, since the pair stands in the slice gap
 # that the old root needed: left in place it sent a trunk 256 um long around a gap 1 mm away, and the
 # vector output's gate came 0.59 ns late.
@@ -256,8 +384,8 @@ proc drop_row_pair {cell trunk} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match clkbuf_row_* [$driver getName]]} {
-      utl::error FLW 525 "[$cell getName] is not fed from its trunk through a repeater pair."
+    if {$driver eq "" || !([string match clkbuf_row_* [$driver getName]] || [string match clkbuf_trunk_* [$driver getName]])} {
+      utl::error FLW 525 "[$cell getName] is not fed from its trunk through repeaters."
     }
     lappend pair $driver
     set net [[$driver findITerm A] getNet]
@@ -608,6 +736,7 @@ proc tap_clock_sinks {} {
   set count 0
   set cells [dict create]
   set aimed 0
+  set trunk_repeaters 0
   for {set pass 0} {$pass <= 4} {incr pass} {
     cross_slice_row
     estimate_parasitics -placement
@@ -678,6 +807,7 @@ proc tap_clock_sinks {} {
         $iterm disconnect
         $iterm connect $tap_net
         repeat_across_slice_row $trunk_net
+        incr trunk_repeaters [repeat_long_trunk $root $cell]
         dict set cells $name [list $root $cell]
         incr count
       } else {
@@ -686,6 +816,7 @@ proc tap_clock_sinks {} {
         $root setLocation [$tap_box xMin] [$tap_box yMin]
         drop_row_pair $cell [[$root findITerm X] getNet]
         repeat_across_slice_row [[$root findITerm X] getNet]
+        incr trunk_repeaters [repeat_long_trunk $root $cell]
         incr aimed
       }
       incr moves
@@ -729,7 +860,7 @@ proc tap_clock_sinks {} {
   utl::info FLW 521 [format "%d port registers of clk_core after the taps: mean arrival %.3f ns, from %+.3f to %+.3f ns of it." \
     $spread_count $mean $low $high]
   utl::info FLW 512 "$count SRAM clock pins, clock gates, port-register leaves, crossbar selects and the slice spine tapped\
-    from the tree, $aimed taps moved in later passes, $misses more than 0.1 ns from their targets, see $::report_dir/4_cts_taps.txt."
+    from the tree, $aimed taps moved in later passes, $trunk_repeaters repeaters on long trunks, $misses more than 0.1 ns from their targets, see $::report_dir/4_cts_taps.txt."
 }
 
 # Tap buffers on a net
