@@ -13,19 +13,19 @@ vfe_slice,synth_cells,19407
 vfe_slice,timed_endpoints,10214
 vfe_slice,wire_length_um,895410
 vfe_top,bench_cycles_per_vector,16
-vfe_top,cell_area_um2,383029
+vfe_top,cell_area_um2,385809
 vfe_top,core_area_um2,6.82315e+06
 vfe_top,die_area_um2,6.93972e+06
-vfe_top,excepted_endpoints,2090
+vfe_top,excepted_endpoints,2094
 vfe_top,exceptions,10
-vfe_top,hold_slack_ns,0.030979
+vfe_top,hold_slack_ns,0.028349
 vfe_top,max_delays_ns,18.68
 vfe_top,period_ns,8.68
-vfe_top,power_mw,136.648
-vfe_top,setup_slack_ns,0.150375
-vfe_top,synth_cells,8528
-vfe_top,timed_endpoints,16141
-vfe_top,wire_length_um,2.93835e+06
+vfe_top,power_mw,138.439
+vfe_top,setup_slack_ns,0.271006
+vfe_top,synth_cells,8521
+vfe_top,timed_endpoints,16146
+vfe_top,wire_length_um,2.9553e+06
 vfe_top_eco1,bench_cycles_per_vector,16
 vfe_top_eco1,cell_area_um2,383029
 vfe_top_eco1,core_area_um2,6.82315e+06
