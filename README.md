@@ -14,38 +14,34 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
-Release 1.3 (**c8026c2**, run 47) is the latest release: a metal-only ECO on release 1.2's top that
-answers a write to a read-only register with ERROR and reads `ID` revision 0x02. Its figures are in
-the tables below and in runs 46 and 47.
+Main at f04ea91 carries a new layout of the top (run 49, built at 00d3b89, whose build inputs
+f04ea91 keeps unchanged) with three changes since release 1.3 (c8026c2):
 
-Main after c8026c2 carries the changes for the next layout of the top, which **has not been built**
-at main's commit:
-
-* The RTL has release 1.3's register function, and the core's own configuration load after a core
-  reset is now requested only from the first `clk_core` cycle after the release, so an update that
-  software requests during the reset is the one loaded. The locked testbench's case for it fails on
-  release 1.3's RTL and passes now, with the whole bench (16 of 16), coverage and mutants.
+* The core's own configuration load after a core reset is requested from a flop that the reset
+  clears, from the first `clk_core` cycle after the release until the load, so an update that
+  software requests during the reset is the one loaded. The RTL also has release 1.3's register
+  function (`ID` 0x5646_4502, ERROR on a write to a read-only register). The locked testbench's case
+  for the mend fails on release 1.3's RTL and passes now, with the whole bench (16 of 16), coverage
+  and mutants.
 * `make clock-transition-slice` and `make clock-transition-top` measure every clock-network pin of the
   routed levels at the aged slow corner against 0.6 ns, each with a planted fault. They stand in for
   sign-off's electrical check, which holds clock pins to the 1.2 ns data limit because OpenSTA does
-  not apply `set_max_transition -clock_path`. The slice's worst pin is 0.309 ns (run 48). The top's
-  tree stage gives clock nets across the slice row a pair of repeaters in a slice gap.
-* The timing models of both levels carry the block's derates in their setup and hold arcs, and the
-  model check times both sides with the derates, for the slice as well as the top. The models
-  without them fail that check at every input group.
-* The routed timing ECO runs a fourth round, and release 1.3's ECO is out of the build and CI. Its
-  patch, scripts and configuration stay in `eco/`, `flow/eco*.mk`, `flow/stages/metal_eco.tcl` and
-  `signoff/vfe_top_eco1.*`, and run at c8026c2.
+  not apply `set_max_transition -clock_path`. The worst pins are 0.309 ns in the slice and 0.550 ns in
+  the top (run 49). The top's tree stage gives clock nets across the slice row a pair of repeaters in
+  a slice gap, and cuts each tap trunk into stretches of 1.5 mm at most.
+* The timing models of both levels carry the block's derates in their setup and hold arcs. The model
+  check times both sides with the derates at both levels, and the models without them fail it.
 
-Run 48 laid out the top at c389a5b, one step short of main: setup +0.069 ns, hold +0.030 ns, port
-skew 0.308 ns, the worst clock pin 0.520 ns at the aged slow corner, flat timing met with the
-closest crossing at +0.036 ns, and the slice signed off again. Its sign-off failed only the
-crossings check, on an inverter that synthesis put between the first form of the load request and
-its synchronizer. f1282f8 mends that in the RTL, and it has not been laid out
-(`runs/48_top_layout_core_load_clock_limit_models.rst`).
+Run 49 signed off both levels: the slice **SIGNOFF PASS** (29 checks, 30 with `--release`), and the
+top **SIGNOFF OPEN on its die-area goal alone**, with 30 checks passing, crossings among them. Top
+setup +0.271 ns, hold +0.028 ns, port skew 0.461 ns against 0.5 ns, flat timing met everywhere.
+A build of f04ea91 from a fresh clone, which would make it release 1.4, has not finished: release
+1.3 (c8026c2, run 47) stays the latest release. Release 1.3's ECO is out of the build and CI. Its
+patch, scripts and configuration stay in `eco/`, `flow/eco*.mk`, `flow/stages/metal_eco.tcl` and
+`signoff/vfe_top_eco1.*`, and run at c8026c2.
 
-All release 1.2 figures below come from run 42 unless a row names another run. Releases 1.1 to 1.3
-are built at their own commits (see Releases).
+The top's target table below gives run 49's layout. The other release 1.2 figures come from run 42
+unless a row names another run. Releases 1.1 to 1.3 are built at their own commits (see Releases).
 
 Release 1.2 takes the slice of the area recovery (flop sharing, a byte-wide result port, a one-entry
 result buffer and tie cells shared in 80 um tiles), whose RTL is frozen at **493790b**, and rebuilds
@@ -96,11 +92,11 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 
 | slice target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 42 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, and 30 with `--release` | run 42, again in run 49 |
 | setup slack | 0 or better | +0.716 ns | run 42 |
 | hold slack | 0 or better | +0.047 ns (fast corner), +0.238 ns (slow corner) | run 42 |
 | slew, capacitance, fanout | 1.2 ns data, fanout 8 | no pin over | run 42 |
-| clock transition at the aged slow corner | 0.6 ns | 0.309 ns (`clkbuf_0_u_lane.gclk_sums_clone_0/A`), from `make clock-transition-slice`, which stands in for sign-off here | run 48 (release 1.2's slice) |
+| clock transition at the aged slow corner | 0.6 ns | 0.309 ns (`clkbuf_0_u_lane.gclk_sums_clone_0/A`), from `make clock-transition-slice`, which stands in for sign-off here | run 49 (release 1.2's slice) |
 | DRC, LVS | clean | 0 violations, LVS pass | run 42 |
 | static IR drop | 0.5% (of 3%) | 0.060% (0.72 mV) | run 42 |
 | outline | near square, at most 648,000 um2 | 765.60 x 767.34 um, 587,476 um2 | run 42 |
@@ -112,30 +108,30 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | cells at synthesis | about 16,000 | 18,795 logic cells, 2,434 flops | 493790b |
 | power (workload, typical) | | 23.26 mW | run 42 |
 
-| top target (release 1.2) | specification | measured | source |
+| top target (run 49, at 00d3b89) | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 30 checks pass; the die-area goal is open | run 42 |
-| setup slack | 0 or better | +0.150 ns | run 42 |
-| hold slack | 0 or better | +0.031 ns (fast corner), +0.226 ns (slow corner) | run 42 |
-| slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | no pin over | run 42 |
-| clock slew at typical | 150 ps | 54 ps | run 42 |
-| clock transition at the aged slow corner | 0.6 ns | not measured in release 1.2; 0.520 ns on run 48's layout (`make clock-transition-top`) | run 48 |
-| clock skew at port registers | 0.5 ns | 0.362 ns (slow), 0.259 ns (typical), 0.206 ns (fast) for `clk_core`; 0.409 ns (slow) for `clk_ahb` | run 42 |
-| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 42 |
-| antennas with diffusion counted only where it is joined | the kit's limits | **2 nets over**: cumulative ratios 260 and 208 against 200, at SRAM inputs | `make antenna-strict-top`, run 43 |
-| equivalence, gate-level simulation, crossings | pass | pass | run 42 |
-| slices signed off (levels) | the slice's whole run passes | pass | run 42 |
-| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.165% (1.98 mV); with the slice 2.41 mV VDD, 2.70 mV VSS | run 42, `make ir-total` |
-| flat timing with the slices' netlists and SPEF | every endpoint met | setup +0.004 ns at a crossing into slice 0, +0.193 ns at the top; hold +0.031 ns at fast, +0.226 ns at slow | `make flat-timing`, run 42 |
-| outline | about 3:2, at most 6,500,000 um2 | 3278.40 x 2116.80 um, 1.55:1, **6.94 mm2** | run 42 |
-| own-logic utilization | 50% | **22.8%** of the free rows at placement with spares, 22.5% without | `make check-top`, run 40 (the placement of release 1.2) |
-| spare groups | 20 to 30, every row point within 500 um | 25 groups, 4,309 um2; **592 um** routed (593 um placed, run 40) | `make check-final-top`, run 42 |
-| decap | recorded at insertion and in the final database | 37,555 cells (465,646 um2) at insertion, 35,483 (440,701 um2) final | run 42 |
-| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 331 trunks | `make check-trunks-top`, run 42 |
-| scan shift, four-state simulation | pass | pass on the routed netlist | run 42 |
-| hand-off views and their checks | pass | pass, with a planted fault caught by each | `make handoff`, run 42 |
-| own cells at synthesis | about 10,000 | 8,102 logic cells, 2,919 flops | 493790b |
-| power (workload, typical) | | 136.6 mW with the four slices | run 42 |
+| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 30 checks pass; the die-area goal is open | run 49 |
+| setup slack | 0 or better | +0.271 ns | run 49 |
+| hold slack | 0 or better | +0.028 ns (fast corner), +0.129 ns (slow corner) | run 49 |
+| slew, capacitance, fanout | 1.2 ns data, SRAM pins 0.595 ns, fanout 8 | no pin over; the closest an SRAM address at 0.545 ns | run 49 |
+| clock slew at typical | 150 ps | 93 ps | run 49 |
+| clock transition at the aged slow corner | 0.6 ns | 0.550 ns (`clkbuf_leaf_10_u_chan2.u_write_gate.gated_clk/A`), from `make clock-transition-top`, which stands in for sign-off here | run 49 |
+| clock skew at port registers | 0.5 ns | 0.461 ns (slow), 0.313 ns (typical), 0.237 ns (fast) for `clk_core`; 0.277 ns (slow) for `clk_ahb` | run 49 |
+| DRC, LVS, routing, antennas | clean | 0 DRC violations, LVS, routing and antennas pass | run 49 |
+| antennas with diffusion counted only where it is joined | the kit's limits | **8 gates over**: cumulative ratios 200.9 and 200.1 against 200 | `make antenna-strict-top`, run 49 |
+| equivalence, gate-level simulation, crossings | pass | pass | run 49 |
+| slices signed off (levels) | the slice's whole run passes | pass | run 49 |
+| static IR drop | 2.5% (of 3%); both levels together 36 mV | 0.185% (2.22 mV); with the slice 2.82 mV VDD, 2.94 mV VSS | run 49, `make ir-total` |
+| flat timing with the slices' netlists and SPEF | every endpoint met | setup +0.220 ns at a crossing into slice 0, +0.469 ns at the top; hold +0.006 ns at fast (a result tag from slice 2), +0.129 ns at slow | `make flat-timing`, run 49 |
+| outline | about 3:2, at most 6,500,000 um2 | 3278.40 x 2116.80 um, 1.55:1, **6.94 mm2** | run 49, as release 1.2 |
+| own-logic utilization | 50% | **22.8%** of the free rows at placement with spares, 22.4% without | `make check-top`, run 49 |
+| spare groups | 20 to 30, every row point within 500 um | 25 groups, 4,309 um2; **593 um** placed and routed | `make check-final-top`, run 49 |
+| decap | recorded at insertion and in the final database | 37,635 cells (466,444 um2) at insertion, 35,364 (438,929 um2) final | run 49 |
+| clock trunks on Metal4/Metal5 | every trunk | 0 faults on 387 trunks | `make check-trunks-top`, run 49 |
+| scan shift, four-state simulation | pass | pass on the routed netlist | run 49 |
+| hand-off views and their checks | pass | pass: 10 checks, the derated models within 10 ps of the routed top and slice at every corner, and a planted fault caught by each of 5 | `make handoff`, run 49 |
+| own cells at synthesis | about 10,000 | 8,104 logic cells, 2,920 flops | run 49 |
+| power (workload, typical) | | 138.4 mW with the four slices | run 49 |
 
 | release 1.3 ECO target | specification | measured | source |
 |---|---|---|---|
@@ -161,11 +157,14 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
 | bench | every run passes | 16 of 16 bench items | run 42 |
 
-Closed on main after c8026c2: the core-reset load mend in the RTL with the locked testbench, coverage
-and mutants; the clock transition checks of both levels with their planted faults; timing models with
-the derates in their check arcs and a model check that times both sides with them, at both levels;
-the specification's accuracy figures from the model, the queued and idle update bounds and the rules
-that were not stated; release 1.3's ECO out of the build and CI.
+Closed on main after c8026c2 (run 49): the core-reset load mend in the RTL with the locked testbench,
+coverage and mutants; the top laid out again with it and both levels signed off, the top OPEN on
+its die-area goal alone with crossings passing; the clock transition checks of both levels at the
+aged slow corner with their planted faults, 0.309 ns and 0.550 ns; repeaters on clock nets across the
+slice row and on tap trunks over 1.5 mm; timing models with the derates in their check arcs and a
+model check that times both sides with them, at both levels; the specification's accuracy figures
+from the model, the queued and idle update bounds and the rules that were not stated; release 1.3's
+ECO out of the build and CI.
 
 Closed: release 1.3 (c8026c2): the metal-only ECO on release 1.2's top, its sign-off OPEN on the
 die-area goal alone with `frozen`, `equiv`, `rtl` and the patched testbench passing, no cell added,
@@ -183,41 +182,41 @@ gives every figure of run 42.
 
 Open, each with a row in `signoff/pending`:
 
-* The top's outline is 6.94 mm2 against 6.5 mm2, in release 1.2 and in release 1.3, which keeps it.
-  The row of four slices sets the width of a stacked top, and the south strip's busiest cut keeps the
+* The top's outline is 6.94 mm2 against 6.5 mm2, in every release since 1.2 and in run 49. The row of
+  four slices sets the width of a stacked top, and the south strip's busiest cut keeps the
   configuration bus and the order RAMs' read data.
-* The top's own logic fills 22.8% of its free rows against 50%, for the same reason.
-* The top's spare groups leave a point of the south strip 592 um from the nearest group, against the
-  floorplan check's 500 um (run 42, and the same in release 1.3).
-* Release 1.2 has two nets over the kit's cumulative antenna ratio of 200 when only diffusion joined
-  at a layer counts as protection (`make antenna-strict-top`, run 43): 260 and 208, at SRAM inputs.
-  Sign-off's antenna check passes them. Release 1.3 repairs `net12429` with a TopMetal1 jumper. The
-  `B_ADDR[2]` gates on `net12329` keep every ratio of release 1.2 to the last digit with that net
-  routed as a jumper too, so the metal counted there is not the top's wire of that net, and the cause
-  is not found (run 46).
+* The top's own logic fills 22.8% of its free rows against 50%, for the same reason (run 49).
+* The top's spare groups leave a point of the south strip 593 um from the nearest group, against the
+  floorplan check's 500 um (run 49; 592 um routed in release 1.2).
+* When only diffusion joined at a layer counts as protection (`make antenna-strict-top`), run 49's
+  top has 8 gates over the kit's cumulative antenna ratio of 200: two at 200.9 and six at 200.1.
+  Sign-off's antenna check passes them. Release 1.2 had two nets over, at 260 and 208, at SRAM
+  inputs (run 43). Release 1.3 repairs `net12429` with a TopMetal1 jumper. The `B_ADDR[2]` gates on
+  `net12329` keep every ratio of release 1.2 to the last digit with that net routed as a jumper too,
+  so the metal counted there is not the top's wire of that net, and the cause is not found (run 46).
 
 Open without a row:
 
-* The next layout of the top, at main's commit, has not been built. Its tree stage alone was run on
-  the placement of f1282f8's RTL, which ends with the port registers from -0.239 to +0.185 ns of
-  their mean (estimate), once a moved tap root no longer keeps its trunk's old repeater pair (run
-  48's record). A global route at 50c0a22 then met setup within 8 ps, but the tap of bank row 0
-  column 0's `B_CLK` ran 3.1 mm from its root at 0.649 ns (estimate), so the taps' choice of source
-  needs a distance limit or repeaters on a long trunk before that layout can close.
+* Run 49's layout narrows three margins. `clk_core`'s port skew at the slow corner is 0.461 ns
+  against 0.5 ns (0.308 ns in run 48), with a fill-beat register 0.461 ns before the mean, where the
+  tree stage's estimate put every port register within -0.239 to +0.185 ns of it. Flat hold at the
+  fast corner meets the result-tag crossings from slices 1 and 2 by 6 to 15 ps. The typical clock
+  slew is 93 ps against 150 ps (54 ps in release 1.2).
+* The worst clock pins of the top are the branch nets of the channel-2 write gate, 0.535 to 0.550 ns
+  at the aged slow corner (run 49). A split leaf's copy there stands across a bank row from its
+  driver, so that net has about 3.3 mm of guides.
 * The tree stage's clock gates drive their root buffer and its fanout copy from a single-strength
-  gate cell: the gate of `GEOM0` reached 0.479 ns at the aged slow corner on run 48's layout, the
-  closest clock pin kind to 0.6 ns after the tap trunks (0.520 ns).
-
-* Release 1.3's read-only decode meets setup by 0.142 ns, from the word compares through the spare
-  group and back to the NOR4 at the south edge (run 46). It is now the top's closest path.
+  gate cell: 0.406 ns at the `GEOM2` gate in run 49 (0.479 ns at `GEOM0` in run 48).
+* Release 1.3's read-only decode met setup by 0.142 ns on its ECO (run 46). In run 49 the decode is
+  synthesized and placed with the rest of the top, whose worst setup is +0.271 ns.
 * The flow's own antenna rounds still judge a net as the flow's checker does, with the driver's
   diffusion counted at every layer, so they pass nets that the strict deck lists. Taking the strict
   judgement into them waits for the next base-layer build.
-* Flat timing meets its closest crossing into slice 0's lane inputs by 4 ps in release 1.2 (run 42).
+* Flat timing met its closest crossing into slice 0's lane inputs by 4 ps in release 1.2 (run 42).
   The slice's timing view read these paths about 0.1 ns better than flat timing (run 41) because it
-  carried no derate in its check arcs. With the derated views run 48's layout met it by 36 ps.
+  carried no derate in its check arcs. With the derated views run 49's layout meets it by 0.220 ns.
 * The tree stage leaves some sinks more than 0.1 ns from their targets by its own estimate (35 of 69
-  in run 42, most of them SRAMs early), and its estimate put single port registers up to 0.18 ns
+  in run 42, 35 of 72 in run 49, most of them SRAMs early), and its estimate put single port registers up to 0.18 ns
   from their routed arrivals about the mean on the build it was fitted to (run 41).
 * The slice is 17% above its stated 16,000 cells with the flow's delay mapping (18,795).
 * Surviving mutants, within the bars: in the slice, a clock-gate enable term of the solver stuck at 1
