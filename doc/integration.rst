@@ -1,7 +1,7 @@
 Ortler-VFE integration notes
 ============================
 
-``vfe_top`` is a hard block of 3278.40 x 2116.80 um in release 1.2 (run 42; 3429.60 x 2196.18 um in
+``vfe_top`` is a hard block of 3278.40 x 2116.80 um since release 1.2 (run 42; 3429.60 x 2196.18 um in
 releases 1.0 and 1.1) that the chip places as one macro. It
 contains 16 bank SRAMs, 2 order RAMs, four hardened ``vfe_slice`` blocks and its own logic, all on
 the core supply, and it uses Metal1 to TopMetal1 for its own wiring and TopMetal2 for its supply
@@ -9,8 +9,9 @@ straps. This document gives what the chip needs to place, route, time and test i
 ports and the register map are in the document Ortler-VFE interface, and the reasons behind the
 timing budgets in the document Timing constraints.
 
-Every figure names the run that made it. The outline above, the clock insertion table and the known
-misses come from the build of release 1.2 (run 42, commit 0a1542f) and the checks on it (run 43). The other figures of the routed block come from
+Every figure names the run that made it. The clock insertion table, the supply points, the drop
+figures and the known misses come from the layout of the top at commit 00d3b89 (run 49), which keeps
+release 1.2's outline, pins and grid. The other figures of the routed block come from
 the build of release 1.0 (run 30, commit 2c740af) unless they name run 33, the build of release 1.1
 (commit acbff57), whose clock tree, grid and pins are those of run 30; they were not taken again for
 release 1.2, whose outline, pins and grid differ, and ``make handoff`` on release 1.2's build gives
@@ -171,30 +172,30 @@ against.
      - model's insertion, min and max (rise)
    * - ``clk_core``
      - ``slow_1p08V_125C_aged``
-     - 2.851 ns
-     - 1.446 and 3.232 ns
+     - 2.971 ns
+     - 1.416 and 3.339 ns
    * - ``clk_core``
      - ``typ_1p20V_25C``
-     - 1.727 ns
-     - 0.864 and 2.054 ns
+     - 1.825 ns
+     - 0.847 and 2.057 ns
    * - ``clk_core``
      - ``fast_1p32V_m40C``
-     - 1.225 ns
-     - 0.611 and 1.512 ns
+     - 1.311 ns
+     - 0.601 and 1.505 ns
    * - ``clk_ahb``
      - ``slow_1p08V_125C_aged``
-     - 1.458 ns
-     - 0.718 and 1.473 ns
+     - 1.245 ns
+     - 0.706 and 1.250 ns
    * - ``clk_ahb``
      - ``typ_1p20V_25C``
-     - 0.846 ns
-     - 0.423 and 0.873 ns
+     - 0.726 ns
+     - 0.417 and 0.740 ns
    * - ``clk_ahb``
      - ``fast_1p32V_m40C``
-     - 0.565 ns
-     - 0.299 and 0.595 ns
+     - 0.485 ns
+     - 0.295 and 0.508 ns
 
-The figures come from the build of release 1.2 (run 42): the means from the top's sign-off, and
+The figures come from run 49: the means from the header of the hand-off SDC, and
 the insertions from the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 hand-off Liberty, which ``make handoff`` also prints in its model check. The earliest ``clk_core``
 pins are the bank SRAMs' clocks, tapped 0.8 ns ahead of their neighbours.
@@ -291,9 +292,9 @@ whole die. Each strap is 12 um wide and the pitch of one net's straps is 45.36 u
 grid continues down from them on TopMetal1, Metal5 and Metal1, and the slices' TopMetal1 grids are
 joined from TopMetal2.
 
-The drop figures assume that every strap is fed at both ends, at x = 2.50 um and x = 3427.10 um on
+The drop figures assume that every strap is fed at both ends, at x = 2.50 um and x = 3275.90 um on
 its centre line. ``VDD`` straps lie at y = 44.02 + 45.36 k um and ``VSS`` straps at
-y = 21.34 + 45.36 k um, for k = 0 to 47, and sign-off uses exactly these points as the power sources.
+y = 21.34 + 45.36 k um, for k = 0 to 45, and sign-off uses exactly these points as the power sources.
 The chip must join every strap at both ends, or strap over the block's TopMetal2 to the same effect.
 
 .. list-table::
@@ -305,20 +306,20 @@ The chip must join every strap at both ends, or strap over the block's TopMetal2
      - source
    * - top, ``VDD``
      - 2.5%
-     - 0.18% (2.14 mV)
-     - run 30, sign-off
+     - 0.175% (2.10 mV)
+     - run 49, sign-off
    * - top, ``VSS``
      - 2.5%
-     - 0.15% (1.75 mV)
-     - run 30, sign-off
+     - 0.185% (2.22 mV)
+     - run 49, sign-off
    * - slice, ``VDD`` and ``VSS``
      - 0.5%
-     - 0.079% (0.94 mV) and 0.057% (0.68 mV)
-     - run 30, sign-off
+     - 0.060% (0.72 mV) and 0.060% (0.72 mV)
+     - run 49, sign-off
    * - top and slice together
      - 3% (36 mV)
-     - 3.08 mV on ``VDD``, 2.43 mV on ``VSS``
-     - run 30, ``make ir-total``
+     - 2.82 mV on ``VDD``, 2.94 mV on ``VSS``
+     - run 49, ``make ir-total``
 
 Routing over the block
 ----------------------
@@ -390,8 +391,8 @@ Configuration update. The chip's address map must give the block a 4 KB aligned 
 Known misses
 ------------
 
-The slice is signed off. The top is not: at the build of release 1.2 (run 42, commit 0a1542f), as at
-release 1.1's (run 33, commit acbff57), its sign-off is SIGNOFF OPEN, and the following are open:
+The slice is signed off. The top is not: at run 49 (commit 00d3b89), as at releases 1.1 to 1.3, its
+sign-off is SIGNOFF OPEN, and the following are open:
 
 .. list-table::
    :header-rows: 1
@@ -400,29 +401,29 @@ release 1.1's (run 33, commit acbff57), its sign-off is SIGNOFF OPEN, and the fo
      - figure
      - source
    * - die area
-     - 6.94 mm2 (release 1.2; 7.53 mm2 in release 1.1) against 6.5 mm2
-     - run 25, run 33, run 42
+     - 6.94 mm2 (since release 1.2; 7.53 mm2 in release 1.1) against 6.5 mm2
+     - run 25, run 33, run 42, run 49
    * - own-logic utilization
-     - 22.8% of the free rows against 50% (release 1.2; 19.3% in release 1.1)
-     - run 24, run 40
+     - 22.8% of the free rows against 50% (19.3% in release 1.1)
+     - run 24, run 49
    * - spare groups' reach
-     - 592 um from a row point of the south strip to its nearest group, against 500 um (release 1.2)
-     - run 42
+     - 593 um from a row point of the south strip to its nearest group, against 500 um
+     - run 49
    * - output hold in the timing models
      - optimistic, see Timing model
      - model check
    * - antennas, with diffusion counted only where it is joined
-     - cumulative ratios of 260 and 208 against 200 on two nets from repair buffers to SRAM inputs
-       (``B_ADDR[2]`` of the banks in rows 0 and 1 of column 0, ``A_DIN[27]`` of order RAM 0); the kit's
-       deck and sign-off pass both. Release 1.3 repairs the second with a jumper, and the first stays
-       at 260.3
-     - run 43, run 46
+     - cumulative ratios of 200.9 (two gates) and 200.1 (six gates) against 200; the kit's deck and
+       sign-off pass them
+     - run 49
 
-Setup (+0.150 ns) and hold (+0.031 ns at fast) are met at every corner and mode, every electrical
+Setup (+0.271 ns) and hold (+0.028 ns at fast) are met at every corner and mode, every electrical
 and clock check passes, DRC and LVS of the top are clean, flat timing with the slices' netlists meets
 every endpoint, and every clock trunk of both levels runs on Metal4 and Metal5 at double width and
-spacing (run 42). The static drop of the top is 1.69 mV on VDD and 1.98 mV on VSS, and 2.41 mV and
-2.70 mV with the slice's (run 42).
+spacing (run 49). Two margins are thin: the port skew of ``clk_core`` is 0.461 ns against 0.5 ns at
+the slow corner, and flat hold at the fast corner meets the result-tag crossings from the slices by
+6 ps at the least. The clock network's worst pin has 0.550 ns of transition at the aged slow corner,
+against 0.6 ns (``make clock-transition-top``, run 49).
 
 Sources of the figures
 ----------------------
