@@ -10,19 +10,20 @@ ports and the register map are in the document Ortler-VFE interface, and the rea
 timing budgets in the document Timing constraints.
 
 Every figure names the run that made it. The clock insertion table, the supply points, the drop
-figures and the known misses come from the layout of the top at commit 00d3b89 (run 49), which keeps
-release 1.2's outline, pins and grid. The other figures of the routed block come from
+figures and the known misses come from release 1.4's layout of the top (run 49 at 00d3b89, rebuilt
+byte for byte from a fresh clone of f04ea91 by run 50), which keeps release 1.2's outline, pins and
+grid, and its slice. The other figures of the routed block come from
 the build of release 1.0 (run 30, commit 2c740af) unless they name run 33, the build of release 1.1
 (commit acbff57), whose clock tree, grid and pins are those of run 30; they were not taken again for
-release 1.2, whose outline, pins and grid differ, and ``make handoff`` on release 1.2's build gives
-its own. The README's release table lists each release with its commit and build run.
+releases 1.2 and 1.4, whose outline, pins and grid differ, and ``make handoff`` on a release's build
+gives its own. The README's release table lists each release with its commit and build run.
 
-Release 1.3 is a metal-only ECO on release 1.2's top (run 46, built from a fresh clone by run 47). It
-keeps every cell, the outline, the pins and the grid of release 1.2, so every view and figure of
-release 1.2 below holds for it, except that a word write to a read-only register now gets the ERROR
-response and ``ID`` reads 0x56464502 (see the interface's AHB-Lite section). Its own sign-off and
-checks are in the README. Its hand-off views are written from the ECO's database by ``make
-eco-checks`` into ``build/eco1/handoff``.
+Release 1.4 lays the top out again, with release 1.2's outline, pins, grid and slice. Its register
+file has release 1.3's function: a word write to a read-only register gets the ERROR response and
+``ID`` reads 0x56464502 (see the interface's AHB-Lite section). After a core reset, the core's own
+configuration load is the last update that software requested, including one requested during the
+reset. ``make handoff`` writes its views. Release 1.3 was a metal-only ECO on release 1.2's top
+(run 46, built from a fresh clone by run 47), whose views ``make eco-checks`` writes at c8026c2.
 
 Views
 -----
@@ -391,7 +392,7 @@ Configuration update. The chip's address map must give the block a 4 KB aligned 
 Known misses
 ------------
 
-The slice is signed off. The top is not: at run 49 (commit 00d3b89), as at releases 1.1 to 1.3, its
+The slice is signed off. The top is not: in release 1.4 (run 49), as in releases 1.1 to 1.3, its
 sign-off is SIGNOFF OPEN, and the following are open:
 
 .. list-table::

@@ -14,8 +14,9 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
-Main at f04ea91 carries a new layout of the top (run 49, built at 00d3b89, whose build inputs
-f04ea91 keeps unchanged) with three changes since release 1.3 (c8026c2):
+Release 1.4 (**f04ea91**, run 50) is the latest release: a new layout of the top, built from a fresh
+clone of f04ea91 with both GDS files equal byte for byte to run 49's build at 00d3b89, whose build
+inputs f04ea91 keeps. It has three changes since release 1.3 (c8026c2):
 
 * The core's own configuration load after a core reset is requested from a flop that the reset
   clears, from the first `clk_core` cycle after the release until the load, so an update that
@@ -32,15 +33,15 @@ f04ea91 keeps unchanged) with three changes since release 1.3 (c8026c2):
 * The timing models of both levels carry the block's derates in their setup and hold arcs. The model
   check times both sides with the derates at both levels, and the models without them fail it.
 
-Run 49 signed off both levels: the slice **SIGNOFF PASS** (29 checks, 30 with `--release`), and the
-top **SIGNOFF OPEN on its die-area goal alone**, with 30 checks passing, crossings among them. Top
-setup +0.271 ns, hold +0.028 ns, port skew 0.461 ns against 0.5 ns, flat timing met everywhere.
-A build of f04ea91 from a fresh clone, which would make it release 1.4, has not finished: release
-1.3 (c8026c2, run 47) stays the latest release. Release 1.3's ECO is out of the build and CI. Its
+Runs 49 and 50 signed off both levels: the slice **SIGNOFF PASS** (29 checks, 30 with `--release`),
+and the top **SIGNOFF OPEN on its die-area goal alone**, with 30 checks passing, crossings among
+them. Top setup +0.271 ns, hold +0.028 ns, port skew 0.461 ns against 0.5 ns, flat timing met
+everywhere. The figures below are run 49's, which run 50 repeats. Release 1.3's ECO is out of the
+build and CI. Its
 patch, scripts and configuration stay in `eco/`, `flow/eco*.mk`, `flow/stages/metal_eco.tcl` and
 `signoff/vfe_top_eco1.*`, and run at c8026c2.
 
-The top's target table below gives run 49's layout. The other release 1.2 figures come from run 42
+The top's target table below gives release 1.4's layout (run 49, repeated by run 50). The other release 1.2 figures come from run 42
 unless a row names another run. Releases 1.1 to 1.3 are built at their own commits (see Releases).
 
 Release 1.2 takes the slice of the area recovery (flop sharing, a byte-wide result port, a one-entry
@@ -108,7 +109,7 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | cells at synthesis | about 16,000 | 18,795 logic cells, 2,434 flops | 493790b |
 | power (workload, typical) | | 23.26 mW | run 42 |
 
-| top target (run 49, at 00d3b89) | specification | measured | source |
+| top target (release 1.4, run 49) | specification | measured | source |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 30 checks pass; the die-area goal is open | run 49 |
 | setup slack | 0 or better | +0.271 ns | run 49 |
@@ -157,7 +158,7 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | vectors, sustained | one every 16.0 cycles at most | 16.000 cycles per vector | bench run `test=workload` |
 | bench | every run passes | 16 of 16 bench items | run 42 |
 
-Closed on main after c8026c2 (run 49): the core-reset load mend in the RTL with the locked testbench,
+Closed: release 1.4 (f04ea91, runs 49 and 50): the core-reset load mend in the RTL with the locked testbench,
 coverage and mutants; the top laid out again with it and both levels signed off, the top OPEN on
 its die-area goal alone with crossings passing; the clock transition checks of both levels at the
 aged slow corner with their planted faults, 0.309 ns and 0.550 ns; repeaters on clock nets across the
@@ -241,6 +242,7 @@ A release is named by its commit, and its figures come from a clean build of tha
 | 1.1 | acbff57 | run 33, repeated at e2f610b by run 34 and at 781138f by run 35 | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open |
 | 1.2 | 0a1542f | run 42, from a fresh clone, repeated at 5c743ca by run 44 (both GDS byte for byte) | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, die-area goal open; flat timing met |
 | 1.3 | c8026c2 | run 47, from a fresh clone: release 1.2 rebuilt (both GDS equal to `eco/release_1_2.sha256`) and the metal-only ECO drawn on it | release 1.2's, SIGNOFF PASS | the ECO `vfe_top_eco1`: SIGNOFF OPEN, 31 checks pass, die-area goal open |
+| 1.4 | f04ea91 | run 50, from a fresh clone, both GDS byte for byte those of run 49 at 00d3b89 | SIGNOFF PASS (release 1.2's slice, its GDS byte for byte) | SIGNOFF OPEN, 30 checks pass, die-area goal open; crossings, flat timing, clock transition (0.550 ns) and derated models met |
 
 An earlier build of release 1.2's design at 9a3c437 (run 40) failed the top's port skew and one flat
 crossing; it is not a release.
