@@ -369,7 +369,9 @@ configuration. ``fill_ready`` rises at most 40 ``clk_core`` cycles after ``rst_c
 provided that ``rst_ahb_n`` has been high for at least 16 ``clk_ahb`` cycles, no update is in
 progress, and the configuration loaded has ``enable`` = 1. The AHB side stays accessible
 throughout, and ``TILES`` and ``PARITY_COUNT`` read the last snapshot until that load replaces it
-with zeros. An error event less than 16 ``clk_ahb`` cycles before ``rst_core_n`` falls may be lost.
+with zeros. An error event may be lost if ``rst_core_n`` falls within 16 ``clk_ahb`` cycles after it.
+For an event that arrives while ``rst_ahb_n`` is 0, that window lasts until 16 ``clk_ahb`` cycles
+after ``rst_ahb_n`` rises.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~

@@ -1178,10 +1178,14 @@ Crossbar
    no single flop drives the whole field.
 
 Fill ready after a core reset
-   The core reset synchronizer releases in two or three cycles, the load request crosses two AHB
-   stages, the AHB side raises its request a cycle later, the core sees it after two or three core
-   cycles, loads and acknowledges, and ``fill_ready`` follows. With a metastable extra cycle at every
-   synchronizer this is 11 core cycles, and the testbench sees 8, against the specified bound of 40.
+   The core reset synchronizer releases in two or three cycles, the request flop raises the load
+   request in the next cycle, the request crosses two AHB stages, the AHB side raises its request a
+   cycle later, the core sees it after two or three core cycles, raises busy in the next, loads and
+   acknowledges in the one after, and ``fill_ready`` rises a cycle later. Without metastable cycles
+   ``fill_ready`` rises at the 10th or 11th ``clk_core`` edge after ``rst_core_n`` rises, as the two
+   clocks' phase falls; with a metastable extra cycle at every synchronizer, at the 14th at most,
+   against the specified bound of 40. The testbench counts to the first edge that samples
+   ``fill_ready`` high, one later, and reports 11 and 12.
 
 Lanes per slice
    The first plan had two lanes per slice and a vector every 8 cycles. Its first synthesis put the
