@@ -144,7 +144,7 @@ check-fault-%: $(BUILD)/vfe_%/3_place.odb scripts/check_floorplan.tcl tests/fixt
 	  echo "check_floorplan passed a faulty vfe_$* layout"; exit 1; \
 	fi
 	@for target in pin_sides scan_flops signal_layers spare_groups spare_reach; do \
-	  grep "^FAIL $$target " $(BUILD)/vfe_$*/reports/check_floorplan_faults.txt || \
+	  scripts/caught.sh "^FAIL $$target " $(BUILD)/vfe_$*/reports/check_floorplan_faults.txt || \
 	    { echo "check_floorplan missed the $$target fault"; exit 1; }; \
 	done
 	@echo "check_floorplan caught every planted fault in vfe_$*"

@@ -76,7 +76,7 @@ check-trunks-fault-%: $(BUILD)/vfe_%/6_final.odb scripts/check_clock_trunks.tcl
 	  net=$$(awk -v kind=$$kind '$$1 == "PLANTED" && $$2 == kind { print $$3 }' $$report); \
 	  other=$$(awk -v kind=$$kind '$$1 == "PLANTED" && $$2 == kind && NF > 3 { print " " $$4 " on" }' $$report); \
 	  test -n "$$net" || { echo "check_clock_trunks planted no $$kind fault in vfe_$*"; exit 1; }; \
-	  grep -F "FAIL $$net $${fault#*:}$$other" $$report || \
+	  scripts/caught.sh -F "FAIL $$net $${fault#*:}$$other" $$report || \
 	    { echo "check_clock_trunks missed the $$kind fault on $$net"; exit 1; }; \
 	done
 	@echo "check_clock_trunks caught every planted fault in vfe_$*"
@@ -97,7 +97,7 @@ check-trunks-grt-fault-%: $(BUILD)/vfe_%/5_1_grt.odb scripts/check_clock_trunks.
 	@report=$(BUILD)/vfe_$*/reports/check_clock_trunks_5_1_grt_faults.txt; \
 	for fault in "rule:has no clock rule" "layer:runs on Metal3" "top:runs on TopMetal1"; do \
 	  net=$$(awk -v kind=$${fault%%:*} '$$1 == "PLANTED" && $$2 == kind { print $$3 }' $$report); \
-	  grep -F "FAIL $$net $${fault#*:}" $$report || \
+	  scripts/caught.sh -F "FAIL $$net $${fault#*:}" $$report || \
 	    { echo "check_clock_trunks missed the $${fault%%:*} fault on $$net"; exit 1; }; \
 	done
 	@echo "check_clock_trunks caught every planted fault in the global route of vfe_$*"
@@ -118,7 +118,7 @@ check-clock-transition-fault-%: $(BUILD)/vfe_%/6_final.odb $(BUILD)/vfe_%/6_fina
 	    scripts/check_clock_transition.tcl > /dev/null; then \
 	  echo "check_clock_transition passed vfe_$* with a loaded leaf net"; exit 1; \
 	fi
-	@grep -E "^FAIL \S+ leaf transition [0-9.]+ ns over 0.6 ns" $(BUILD)/vfe_$*/reports/clock_transition_faults.txt || \
+	@scripts/caught.sh -E "^FAIL \S+ leaf transition [0-9.]+ ns over 0.6 ns" $(BUILD)/vfe_$*/reports/clock_transition_faults.txt || \
 	  { echo "check_clock_transition failed vfe_$* for another reason"; exit 1; }
 	@echo "check_clock_transition caught the loaded leaf net in vfe_$*"
 

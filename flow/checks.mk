@@ -22,7 +22,7 @@ check-final-fault-%: $(BUILD)/vfe_%/6_final.odb scripts/check_floorplan.tcl test
 	  echo "check_floorplan passed a faulty routed vfe_$*"; exit 1; \
 	fi
 	@for target in pin_sides scan_flops signal_layers spare_groups spare_reach $(if $(filter top,$*),channel_widths); do \
-	  grep "^FAIL $$target " $(BUILD)/vfe_$*/reports/check_floorplan_6_final_faults.txt || \
+	  scripts/caught.sh "^FAIL $$target " $(BUILD)/vfe_$*/reports/check_floorplan_6_final_faults.txt || \
 	    { echo "check_floorplan missed the $$target fault"; exit 1; }; \
 	done
 	@echo "check_floorplan caught every planted fault in the routed vfe_$*"
@@ -52,7 +52,7 @@ ir-total-fault: scripts/ir_total.py tests/fixtures/ir_report_faults.py
 	  if $(PYTHON) scripts/ir_total.py $$folder/slice.json $$folder/top.json > $$folder/result.txt; then \
 	    echo "ir_total passed the $$case reports"; exit 1; \
 	  fi; \
-	  grep -E -f $$folder/expect.txt $$folder/result.txt || \
+	  scripts/caught.sh -E -f $$folder/expect.txt $$folder/result.txt || \
 	    { echo "ir_total failed the $$case reports for another reason"; cat $$folder/result.txt; exit 1; }; \
 	done
 	@echo "ir_total failed every doctored report"
@@ -82,8 +82,8 @@ flat-timing-fault: scripts/flat_timing.tcl
 	    TOP_SPEF=$(SIGNOFF_DIR)/vfe_slice/parasitics/fast_1p32V_m40C.spef) > $(CHECKS_DIR)/flat_fault.log; then \
 	  echo "flat_timing passed the slice's parasitics as the top's"; exit 1; \
 	fi
-	@grep -E "^names not found +[1-9]" $(CHECKS_DIR)/flat_fault/flat_fast_1p32V_m40C.txt
-	@grep -E "^unannotated +[1-9]" $(CHECKS_DIR)/flat_fault/flat_fast_1p32V_m40C.txt
+	@scripts/caught.sh -E "^names not found +[1-9]" $(CHECKS_DIR)/flat_fault/flat_fast_1p32V_m40C.txt
+	@scripts/caught.sh -E "^unannotated +[1-9]" $(CHECKS_DIR)/flat_fault/flat_fast_1p32V_m40C.txt
 	@echo "flat_timing failed the wrong parasitics"
 
 # Static drop of the top on sign-off's feed points, at a stage before routing
@@ -128,7 +128,7 @@ check-rail-vias-fault-top: $(rail_fault_dir)/2_floorplan.odb scripts/check_rail_
 	  echo "check_rail_vias passed the grid with the 10 um grid halo"; exit 1; \
 	fi
 	@report=$(rail_fault_dir)/reports/check_rail_vias_faults.txt; \
-	grep -E "^FAIL (VDD|VSS) rail .* largest via-free stretch ([0-9]{3,}|[5-9][0-9])\." $$report || \
+	scripts/caught.sh -E "^FAIL (VDD|VSS) rail .* largest via-free stretch ([0-9]{3,}|[5-9][0-9])\." $$report || \
 	  { echo "check_rail_vias failed the 10 um grid halo for another reason"; cat $$report; exit 1; }
 	@echo "check_rail_vias caught the rails without vias of the 10 um grid halo"
 

@@ -58,7 +58,7 @@ eco-targets-fault: $(BASE_BUILD)/vfe_top/6_final.odb scripts/eco_targets.tcl tes
 	for kind in moved resized; do \
 	  name=$$(awk -v kind=$$kind '$$1 == "PLANTED" && $$2 == kind { print $$3 }' $(eco_fault_dir)/planted.txt); \
 	  test -n "$$name" || { echo "eco_faults.tcl planted no $$kind cell"; exit 1; }; \
-	  grep -F "FAIL $$kind $$name " $$report || { echo "eco_targets missed the $$kind cell $$name"; exit 1; }; \
+	  scripts/caught.sh -F "FAIL $$kind $$name " $$report || { echo "eco_targets missed the $$kind cell $$name"; exit 1; }; \
 	  tail -1 $$report | grep -q -F "$$kind 1 ($$name)" || \
 	    { echo "eco_targets' last line does not name the $$kind cell $$name alone"; tail -1 $$report; exit 1; }; \
 	done; \
@@ -66,7 +66,7 @@ eco-targets-fault: $(BASE_BUILD)/vfe_top/6_final.odb scripts/eco_targets.tcl tes
 	@status=0; \
 	$(call eco_targets_session,$<,$(eco_fault_dir)/missing.odb,$(eco_fault_dir)/eco_targets_missing.txt) > /dev/null || \
 	  status=$$?; \
-	test $$status -eq 2 && grep "^ECO_TARGETS FAIL can't read" $(eco_fault_dir)/eco_targets_missing.txt || \
+	test $$status -eq 2 && scripts/caught.sh "^ECO_TARGETS FAIL can't read" $(eco_fault_dir)/eco_targets_missing.txt || \
 	  { echo "eco_targets did not stop with status 2 on a missing database (status $$status)"; exit 1; }
 	@echo "eco_targets caught the moved and the resized cell, and stopped on a missing database"
 

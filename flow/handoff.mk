@@ -35,7 +35,7 @@ check-abstract-fault: $(HANDOFF_DIR)/vfe_top.lef $(ROUTED)/vfe_top/6_final.def s
 	    > $(HANDOFF_FAULTS)/abstract.txt; then \
 	  echo "check_abstract passed a LEF with bmode_out[5] moved"; exit 1; \
 	fi
-	@grep -F 'FAIL pin bmode_out[5]:' $(HANDOFF_FAULTS)/abstract.txt || \
+	@scripts/caught.sh -F 'FAIL pin bmode_out[5]:' $(HANDOFF_FAULTS)/abstract.txt || \
 	  { echo "check_abstract failed the moved pin for another reason"; cat $(HANDOFF_FAULTS)/abstract.txt; exit 1; }
 	@echo "check_abstract caught the moved pin"
 
@@ -96,7 +96,7 @@ check-timing-model-derate-fault: $(BUILD)/vfe_top/views/vfe_top_slow_1p08V_125C_
 	  echo "check_timing_model passed the slice's model without derates"; exit 1; \
 	fi
 	@for report in timing_model_no_derate slice_timing_model_no_derate; do \
-	  grep -m 2 -E "FAIL \S+: (setup|hold) slack [-0-9.]+ ns in the model" $(HANDOFF_FAULTS)/$$report.txt || \
+	  scripts/caught.sh -m 2 -E "FAIL \S+: (setup|hold) slack [-0-9.]+ ns in the model" $(HANDOFF_FAULTS)/$$report.txt || \
 	    { echo "check_timing_model failed $$report for another reason"; tail $(HANDOFF_FAULTS)/$$report.txt; exit 1; }; \
 	done
 	@echo "check_timing_model caught both levels' models without derates"
@@ -108,7 +108,7 @@ check-timing-model-fault: $(HANDOFF_DIR)/vfe_top_slow_1p08V_125C_aged.lib $(HAND
 	@if $(call model_check,$<,fast_1p32V_m40C,$(HANDOFF_FAULTS)/timing_model) > $(HANDOFF_FAULTS)/timing_model.txt; then \
 	  echo "check_timing_model passed the slow model at the fast corner"; exit 1; \
 	fi
-	@grep -m 3 -E "FAIL \S+: setup slack" $(HANDOFF_FAULTS)/timing_model.txt || \
+	@scripts/caught.sh -m 3 -E "FAIL \S+: setup slack" $(HANDOFF_FAULTS)/timing_model.txt || \
 	  { echo "check_timing_model failed the slow model for another reason"; tail $(HANDOFF_FAULTS)/timing_model.txt; exit 1; }
 	@echo "check_timing_model caught the model of the wrong corner"
 
@@ -154,8 +154,8 @@ check-sdc-fault: $(HANDOFF_DIR)/vfe_top_func.sdc $(HANDOFF_DIR)/vfe_top.v $(slic
 	@if $(call sdc_check,$(HANDOFF_FAULTS)/vfe_top_func.sdc,$(HANDOFF_FAULTS)/sdc.txt) > $(HANDOFF_FAULTS)/sdc.log 2>&1; then \
 	  echo "check_handoff_sdc passed a faulty SDC"; exit 1; \
 	fi
-	@grep -E "^names matching nothing: [1-9]" $(HANDOFF_FAULTS)/sdc.txt && grep -F "'fill_vaild' not found" $(HANDOFF_FAULTS)/sdc.txt
-	@grep -E "^unconstrained endpoints: [1-9]" $(HANDOFF_FAULTS)/sdc.txt && grep -m 1 -E "^  bmode_out\[" $(HANDOFF_FAULTS)/sdc.txt
+	@scripts/caught.sh -E "^names matching nothing: [1-9]" $(HANDOFF_FAULTS)/sdc.txt && scripts/caught.sh -F "'fill_vaild' not found" $(HANDOFF_FAULTS)/sdc.txt
+	@scripts/caught.sh -E "^unconstrained endpoints: [1-9]" $(HANDOFF_FAULTS)/sdc.txt && scripts/caught.sh -m 1 -E "^  bmode_out\[" $(HANDOFF_FAULTS)/sdc.txt
 	@echo "check_handoff_sdc caught the misspelt port and the missing budgets"
 
 # Aged libraries
@@ -167,7 +167,7 @@ check-longlife-fault: scripts/check_longlife.py scripts/longlife_setup.py tests/
 	  echo "check_longlife passed libraries scaled by 1.07"; exit 1; \
 	fi
 	@for name in sg13g2_stdcell RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do \
-	  grep -E "FAIL $${name}_slow_1p08V_125C_aged.lib: [1-9][0-9]* of [0-9]+ table values are not 1.08 times" \
+	  scripts/caught.sh -E "FAIL $${name}_slow_1p08V_125C_aged.lib: [1-9][0-9]* of [0-9]+ table values are not 1.08 times" \
 	    $(HANDOFF_FAULTS)/longlife.txt || \
 	    { echo "check_longlife missed the scaling of $$name"; exit 1; }; \
 	done

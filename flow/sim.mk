@@ -44,7 +44,7 @@ scan-sim-fault-slice: $(call sim_netlist,vfe_slice) $(call sim_chains,vfe_slice)
 	    --break-chain 1 --threads $(NUM_THREADS) > $(BUILD)/sim/scan_fault_vfe_slice.log; then \
 	  echo "scan_shift_sim passed a vfe_slice netlist with chain 1 broken"; exit 1; \
 	fi
-	@grep -E "^ +1 .* 1 +[0-9]+ +FAIL$$" $(BUILD)/sim/scan_fault_vfe_slice.log || \
+	@scripts/caught.sh -E "^ +1 .* 1 +[0-9]+ +FAIL$$" $(BUILD)/sim/scan_fault_vfe_slice.log || \
 	  { echo "scan_shift_sim did not measure the broken chain 1 as one flop long"; exit 1; }
 	@grep -E "^ +0 .* PASS$$" $(BUILD)/sim/scan_fault_vfe_slice.log > /dev/null || \
 	  { echo "scan_shift_sim failed the intact chain 0 as well"; exit 1; }
@@ -56,7 +56,7 @@ xsim-fault-slice: $(call sim_netlist,vfe_slice) $(four_state_files)
 	    --out $(BUILD)/sim/four_state_fault_vfe_slice > $(BUILD)/sim/four_state_fault_vfe_slice.log; then \
 	  echo "four_state_sim passed a vfe_slice netlist with res_valid's reset tied off"; exit 1; \
 	fi
-	@grep "^FAIL res_valid " $(BUILD)/sim/four_state_fault_vfe_slice.log || \
+	@scripts/caught.sh "^FAIL res_valid " $(BUILD)/sim/four_state_fault_vfe_slice.log || \
 	  { echo "four_state_sim did not report res_valid as unknown"; exit 1; }
 	@echo "four_state_sim caught the unknown res_valid in vfe_slice"
 
