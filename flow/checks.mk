@@ -4,7 +4,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 CHECKS_DIR := $(BUILD)/checks
 ir_reports := $(SIGNOFF_DIR)/vfe_slice/report.json $(SIGNOFF_DIR)/vfe_top/report.json
 flat_corners := slow_1p08V_125C_aged fast_1p32V_m40C
-.PHONY: antenna-strict-top ir-total ir-total-fault flat-timing flat-timing-hold-slow flat-timing-fault ir-estimate-top check-rail-vias-top check-rail-vias-fault-top
+.PHONY: check-corner-libs check-corner-libs-fault antenna-strict-top ir-total ir-total-fault flat-timing flat-timing-hold-slow flat-timing-fault ir-estimate-top check-rail-vias-top check-rail-vias-fault-top
 
 # Floorplan targets on the routed block
 # The report stays on failure, and the .ok stamp marks a pass.
@@ -136,3 +136,28 @@ check-rail-vias-fault-top: $(rail_fault_dir)/2_floorplan.odb scripts/check_rail_
 check-final-%: $(BUILD)/vfe_%/reports/check_floorplan_6_final.ok ;
 ir-estimate-top: $(BUILD)/vfe_top/reports/$(IR_STAGE)_drop.ok ;
 check-rail-vias-top: $(BUILD)/vfe_top/reports/check_rail_vias.ok ;
+
+# Liberty views of each corner in the sign-off configurations
+# Every macro names its view at every corner, and no cell is defined twice at one corner. The sign-off
+# command reports neither here: a kit macro named alone brings the kit's view of the un-aged corner too.
+signoff_configs := signoff/vfe_slice.toml signoff/vfe_top.toml signoff/vfe_top_eco1.toml
+corner_lib_faults := $(BUILD)/corner_lib_faults
+
+check-corner-libs: scripts/check_corner_libs.py $(aged_libs)
+	$(PYTHON) scripts/check_corner_libs.py $(signoff_configs)
+
+# Copies of the top's configuration with a macro's views left out, and with the kit's un-aged SRAM view
+# listed at the slow corner beside the aged one, must each fail for their own fault.
+check-corner-libs-fault: scripts/check_corner_libs.py tests/fixtures/corner_lib_faults.py $(aged_libs)
+	@rm -rf $(corner_lib_faults)
+	@$(PYTHON) tests/fixtures/corner_lib_faults.py signoff/vfe_top.toml $(corner_lib_faults)
+	@for case in no_view twice; do \
+	  if $(PYTHON) scripts/check_corner_libs.py $(corner_lib_faults)/$$case.toml > $(corner_lib_faults)/$$case.txt; then \
+	    echo "check_corner_libs passed the $$case configuration"; exit 1; \
+	  fi; \
+	done
+	@scripts/caught.sh -F "corner slow_1p08V_125C_aged: macro RM_IHPSG13_2P_512x32_c2_bm_bist names no Liberty view" \
+	  $(corner_lib_faults)/no_view.txt || { echo "check_corner_libs failed no_view for another reason"; exit 1; }
+	@scripts/caught.sh -F "corner slow_1p08V_125C_aged: cell RM_IHPSG13_2P_512x32_c2_bm_bist is defined 2 times" \
+	  $(corner_lib_faults)/twice.txt || { echo "check_corner_libs failed twice for another reason"; exit 1; }
+	@echo "check_corner_libs caught both planted faults"

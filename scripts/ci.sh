@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench, coverage and mutants at both levels, the unit tests, the slice through global placement, early sign-off, floorplan targets
+# Landing checks: lock, design, bench, coverage and mutants at both levels, the unit tests, the slice through global placement, early sign-off, floorplan targets, the corners' Liberty views
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -50,6 +50,8 @@ step floorplan_targets make check-slice NUM_THREADS=$threads
 step floorplan_check_faults make check-fault-slice NUM_THREADS=$threads
 step top_synth make synth-top NUM_THREADS=$threads
 step top_early signoff_step build/ci/top_early.log signoff/vfe_top.toml --early build/vfe_top/1_synth.v
+step corner_libs make -s check-corner-libs
+step corner_libs_faults make -s check-corner-libs-fault
 
 step slice_function wait $slice_function
 cat build/ci/slice_function.log

@@ -2,10 +2,11 @@ include = "signoff/vfe_top.limits.toml"
 design = "designs/vfe_top.json"
 
 # Corners
-# The slow corner is the kit's slow library of cells and SRAMs aged for 15 years, written by
-# scripts/longlife_setup.py. The kit ships the SRAMs' fast Liberty only at 1.32 V and -55 C, so
-# the fast corner takes that view for both SRAMs. The typical and fast corners name the kit's cell
-# libraries, which the flow and the flat timing use too, because without a lib the command takes an
+# The slow corner is the kit's slow library of cells aged for 15 years, written by
+# scripts/longlife_setup.py. The SRAMs' views of each corner are named under their [[macro]]
+# entries, since a kit macro with a name alone also brings the kit's own view of the corner, and a
+# second definition of the same cell would shadow the first. The typical and fast corners name the
+# kit's cell libraries, which the flow and the flat timing use too, because without a lib the command takes an
 # older copy whose pin capacitances have no range (hold +0.049 ns there against -0.003 ns with the
 # kit's, run 32).
 [[corner]]
@@ -74,6 +75,9 @@ name = "shift"
 sdc = ["constraints/vfe_top/shift.sdc"]
 
 # Macros
+# The SRAMs take the aged view at the slow corner, written by scripts/longlife_setup.py like the
+# cells', and the kit's typical one. The kit ships their fast Liberty only at 1.32 V and -55 C, so
+# the fast corner takes that view.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 lib = { slow_1p08V_125C_aged = "build/longlife/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C_aged.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
