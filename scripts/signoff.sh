@@ -53,6 +53,7 @@ step longlife make -s longlife NUM_THREADS=$threads
 # The top takes in the slice's GDS and the views written from its routed database. The slice's sign-off and
 # its own checks then run beside the top's build, at half the threads each.
 step slice_layout make final-slice views-slice NUM_THREADS=$threads
+step corner_libs make -s check-corner-libs
 (
   step slice_signoff signoff_step $release/vfe_slice.log signoff/vfe_slice.toml --record
   step slice_release signoff_step $release/vfe_slice_release.log signoff/vfe_slice.toml --release \
@@ -69,7 +70,7 @@ cat $release/slice_checks.log
 if grep -q '^FAIL top_layout' $results; then
   for name in top_release trunks_top trunks_faults_top clock_transition_top clock_transition_faults_top targets_top \
       scan_shift_top four_state_top flat_timing ir_total rail_vias antenna_strict handoff top_signoff targets_faults \
-      scan_shift_faults four_state_faults flat_timing_faults ir_total_faults rail_vias_faults lock; do
+      scan_shift_faults four_state_faults flat_timing_faults ir_total_faults rail_vias_faults corner_libs_faults lock; do
     echo "FAIL $name 0 not run: no routed top" >> $results
   done
   grep '^FAIL' $results | sed 's/^FAIL \([^ ]*\).*/failed: \1/'
@@ -102,6 +103,7 @@ step four_state_faults make xsim-fault-slice NUM_THREADS=$threads
 step flat_timing_faults make flat-timing-fault NUM_THREADS=$threads
 step ir_total_faults make ir-total-fault
 step rail_vias_faults make check-rail-vias-fault-top NUM_THREADS=$threads
+step corner_libs_faults make -s check-corner-libs-fault
 
 # Locked limits against the project's copies
 step lock signoff lock
