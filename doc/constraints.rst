@@ -102,6 +102,12 @@ recovery, removal and pulse-width tables are not scaled. Each library is renamed
 kit ships the SRAMs' fast Liberty only at 1.32 V and -55 C, so the fast corner uses that view for
 both SRAMs.
 
+Each corner loads one view of every cell. The sign-off configurations name each SRAM's view at every
+corner under the SRAM's macro entry, because a kit macro given by its name alone also brings the
+kit's view of the un-aged slow corner, beside the aged one. ``make check-corner-libs`` reads the
+configurations of both levels and fails on a macro with no view at a corner and on a cell that two
+files of one corner define. The sign-off command here reports neither.
+
 Top budgets
 -----------
 

@@ -87,3 +87,4 @@ run,date,commit,block,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,
 48_top_layout_core_load_clock_limit_models,2026-12-24,c389a5b,vfe_top,signoff,0.069,0.000,0.030,0,0,380752,not a release; crossings FAIL on the inverter after core_loaded (mended in f1282f8 and not laid out); port skew 0.308 ns; clock pins 0.520 ns top and 0.309 ns slice at the aged slow corner; flat crossing +0.036 ns; hand-off rst_core_n arc 0.125 ns (mended in f1282f8)
 49_top_layout_load_request_long_trunks,2026-12-25,00d3b89,vfe_top,signoff,0.271,0.000,0.028,0,0,385809,not a release (built in the main folder); SIGNOFF OPEN on the die area alone with crossings passing; port skew 0.461 ns; clock pins 0.550 ns top and 0.309 ns slice at the aged slow corner; flat crossing setup +0.220 ns and hold +0.006 ns; strict antenna 8 gates up to 200.9; release run failed record on excepted_endpoints 2094 against 2090 (recorded in f04ea91)
 50_release_1_4_build,2026-12-25,f04ea91,vfe_top,signoff,0.271,0.000,0.028,0,0,385809,release 1.4: make signoff from a fresh clone (115 min); both GDS equal to run 49's byte for byte; SIGNOFF OPEN on the die area alone; record passes; 29 passed 4 failed all listed misses
+51_corner_views_and_planted_fault_output,2026-12-26,adb61a4,vfe_top,signoff,0.271,0.000,0.028,0,0,385809,not a release; make signoff from a fresh clone (157 min); both GDS equal to run 49's; SRAM views named once per corner; top power 138.706 mW (138.439 with the SRAMs defined twice); SIGNOFF OPEN on the die area alone; 31 passed 4 failed (listed misses)

@@ -21,7 +21,7 @@ vfe_top,exceptions,10
 vfe_top,hold_slack_ns,0.028349
 vfe_top,max_delays_ns,18.68
 vfe_top,period_ns,8.68
-vfe_top,power_mw,138.439
+vfe_top,power_mw,138.706
 vfe_top,setup_slack_ns,0.271006
 vfe_top,synth_cells,8521
 vfe_top,timed_endpoints,16146

@@ -14,6 +14,21 @@ crossbar, scheduler, AHB-Lite registers and a B-mode pass-through.
 
 ## Status
 
+Main builds release 1.4's design. Run 51, `make signoff` from a fresh clone of adb61a4, rebuilt
+both GDS files byte for byte and repeats every figure of run 49 except the top's power. Since release
+1.4 main has three changes, none to the RTL, constraints or layout:
+
+* Each SRAM's Liberty view is named under its `[[macro]]` entry at every corner. Before, the slow
+  corner also read the kit's un-aged view of each SRAM beside the aged one. Timing is unchanged
+  (the aged view was read first), and the top's power is now 138.7 mW (138.4 mW with the SRAMs
+  defined twice, whose outputs then had no switching power). `make check-corner-libs` fails on a
+  macro without a view at a corner and on a cell defined twice at one. The sign-off command here
+  reports neither.
+* The steps that plant a fault print the report lines they caught as `caught planted fault: ...`,
+  so a planted fault no longer prints as a bare FAIL line in the release log.
+* `make signoff` has the two steps of the corner check: 31 passed, 4 failed in run 51, each failure
+  a listed miss (see Known issues).
+
 Release 1.4 (**f04ea91**, run 50) is the latest release: a new layout of the top, built from a fresh
 clone of f04ea91 with both GDS files equal byte for byte to run 49's build at 00d3b89, whose build
 inputs f04ea91 keeps. It has three changes since release 1.3 (c8026c2):
@@ -132,7 +147,7 @@ uses too. Before that it read an older copy at those corners, which gave hold ab
 | scan shift, four-state simulation | pass | pass on the routed netlist | run 49 |
 | hand-off views and their checks | pass | pass: 10 checks, the derated models within 10 ps of the routed top and slice at every corner, and a planted fault caught by each of 5 | `make handoff`, run 49 |
 | own cells at synthesis | about 10,000 | 8,104 logic cells, 2,920 flops | run 49 |
-| power (workload, typical) | | 138.4 mW with the four slices | run 49 |
+| power (workload, typical) | | 138.7 mW with the four slices (138.4 mW in run 49, which read each SRAM twice at the slow corner) | run 51 |
 
 | release 1.3 ECO target | specification | measured | source |
 |---|---|---|---|
@@ -231,6 +246,30 @@ Open without a row:
   same database, and a clean estimate from its guides missed a detour that extraction then showed
   (run 39). Only extracted figures are taken as results.
 
+## Known issues
+
+`make signoff` ends with 4 failed steps (run 51, adb61a4), and make exits with status 2. Each is a
+listed miss, with a row in `signoff/pending`:
+
+| step | what fails | measured | limit |
+|---|---|---|---|
+| `top_signoff` | SIGNOFF OPEN on the die-area goal, 29 checks passing | 6,939,717 um2 | 6,500,000 um2 |
+| `top_release` | the same goal in the `--release` run, 30 checks passing | 6,939,717 um2 | 6,500,000 um2 |
+| `targets_top` | spare reach of the top's floorplan targets | 593 um | 500 um |
+| `antenna_strict` | gates over the kit's cumulative antenna ratio with diffusion counted only where joined | 8 gates: 200.9 (two), 200.1 (six) | 200 |
+
+Not a miss in run 51:
+
+* `vfe_top:corners:shadowed/slow_1p08V_125C_aged`, two SRAM cells defined in two Liberty files at
+  the aged slow corner. Each corner now reads one view of each cell, which
+  `make check-corner-libs` shows for both levels. The sign-off command here has no such item, so its
+  own run can't show it.
+* The lines `FAIL ... has no clock rule`, `FAIL ... runs on Metal3 ...`, `FAIL ... has a 0.20 um
+  wire on Metal5` and `FAIL VSS rail ... largest via-free stretch ...` that earlier release logs
+  printed came from the planted-fault steps `trunks_faults_top` and `rail_vias_faults`, on spoiled
+  copies. They are now printed as `caught planted fault: ...`. The layout's own reports have no
+  trunk fault on 387 trunks and no rail stretch over 45 um (worst 37.80 um), in run 51.
+
 ## Releases
 
 A release is named by its commit, and its figures come from a clean build of that commit with
@@ -272,16 +311,21 @@ The test command, which CI runs on every landing, is
 It writes the aged libraries, runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, runs the unit tests (`make test-units`), takes the slice through global placement with its constraints checked in both modes, runs
 `signoff run --early` on the slice's placed database and on the top's synthesized netlist, places
-the slice and holds it to the floorplan and scan targets, and shows that the floorplan check fails
-on planted faults. It ends with a line `N passed, N failed`.
+the slice and holds it to the floorplan and scan targets, shows that the floorplan check fails
+on planted faults, and checks the corners' Liberty views (`make check-corner-libs`) with their
+planted faults. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each, in full
 and with `--release`, then the project's own checks and their planted faults, writes the hand-off
-views, and ends with `signoff lock` (`scripts/signoff.sh`). It ends with `N passed, N failed`. Its time
+views, and ends with `signoff lock` (`scripts/signoff.sh`). It ends with `N passed, N failed`, and
+make exits with status 2 when a step failed, as it does now on the four listed misses under Known
+issues. A step that plants a fault prints each report line that caught it with the prefix
+`caught planted fault:`; such a line comes from a spoiled copy and is that step's pass, not a finding
+on the layout. Its time
 is a figure of the run and the machine, not of the block. At eight threads run 34 took 62 minutes,
 run 35 took 76 minutes on another machine (top layout 32, top sign-off 30), and a rebuild at 781138f on
 a third machine of 15 cores took 142 minutes (top layout 60, top sign-off 54). Run 40 took 98 minutes
-(top layout 57, top sign-off 21), run 42 took 94, run 44, with the antenna step, 103, run 45 on a new machine 125, and run 47, with the ECO, 143.
+(top layout 57, top sign-off 21), run 42 took 94, run 44, with the antenna step, 103, run 45 on a new machine 125, and run 47, with the ECO, 143. Run 51, on another new machine, took 157 (top layout 88).
 
 Other targets:
 
@@ -295,6 +339,7 @@ Other targets:
 | `make clock-transition-slice`, `make clock-transition-top` | every pin of the routed level's clock network at the aged slow corner with its extracted parasitics, against 0.6 ns; `make check-clock-transition-fault-slice` (and `-top`) must fail with one leaf net loaded by 2 pF |
 | `make antenna-strict-top` | the kit's antenna deck on the routed top's GDS, with diffusion (a diode or a driver) counted as protection only at the layers where it is already joined |
 | `make check-rail-vias-top` | the longest stretch of every Metal1 rail without a via, against 45 um |
+| `make check-corner-libs` | the Liberty views of every corner in the three sign-off configurations: every macro names its view at each corner, and no cell is defined twice at one; `make check-corner-libs-fault` must fail on two planted copies |
 | `make check-slice`, `make check-top` | floorplan and scan targets on the placed block |
 | `make area-slice` | the placed slice's cell area by unit, split into flops, clock gates, logic and repair buffers |
 | `make strip-wires-top` | the routed top's east-west signal wires in the south strip, grouped into results, configuration and others, with the busiest cut |
